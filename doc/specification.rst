@@ -1,0 +1,414 @@
+Jute-RSG specification
+======================
+
+Jute-RSG is the uplink DFT-precoded DMRS generator of the modem. For each
+pilot request it builds a pi/2-BPSK sequence of length M, transforms it
+with a mixed-radix DFT of length M, applies a real gain to every bin and
+streams the bins in natural order. One generator serves two uplink
+carriers and two ports, so it must finish four pilots within a 30 kHz
+symbol. It is one flat block, ``jute_rsg``, on one clock, ``clk``, at
+1.125 GHz (889 ps), in ASAP7.
+
+The ports, packets and the rules for requests that meet on one resource
+are given in ``doc/interface.rst``. This document defines what the block
+computes, bit by bit, and how it is built. The Python model in
+``model/`` follows this document and is the reference for every test.
+
+Processing of one pilot
+-----------------------
+
+A pilot request passes through the block in five steps, one pilot at a
+time:
+
+1. The packet unit checks the request, binds it to a twiddle set and
+   queues it.
+2. The sequence source writes the M input samples into one of the two
+   sample buffers in natural order.
+3. The DFT engine runs the stages of the pilot's stage plan. Each stage
+   reads one buffer and writes the other, and the last stage always
+   writes buffer B.
+4. The shaper reads buffer B in bin order, multiplies each bin by its
+   gain and packs four bins into each m_axis beat.
+5. The binding to the twiddle set is released with the last beat.
+
+The next request starts its sequence fill when the shaper has read the
+last bin of the previous one.
+
+Lengths and stage plan
+----------------------
+
+The block supports the 53 lengths M = 6 x 2^a x 3^b x 5^c from 6 to 1,620.
+Write M = 2^n2 x 3^n3 x 5^n5 with n2 and n3 at least 1. The DFT is split
+into S stages of radix 2, 3, 4 or 5, listed as r_0 ... r_{S-1}:
+
+- f4 = floor(n2 / 2) stages of radix 4 and f2 = n2 mod 2 of radix 2.
+- If f2 = 1 and f4 >= 1, the first stage is the radix-2 stage and the
+  last is a radix-4 stage.
+- If f2 = 1 and f4 = 0, the first stage is a radix-3 stage and the last
+  is the radix-2 stage.
+- If f2 = 0, the first stage is a radix-3 stage and the last is a radix-4
+  stage.
+- The remaining stages follow the first in this order: all remaining
+  radix-3 stages, then the radix-5 stages, then the remaining radix-4
+  stages.
+
+Examples: 6 is (3, 2), 12 is (3, 4), 30 is (3, 5, 2), 1,536 is
+(2, 3, 4, 4, 4, 4), 1,458 is (3, 3, 3, 3, 3, 3, 2) and 1,620 is
+(3, 3, 3, 3, 5, 4). No length needs more than seven stages. The last
+stage is always of radix 2 or 4, which the word map below relies on, and
+the first is of radix 2 or 3, because the first stage fetches the most
+twiddles.
+
+Define N_0 = M, t_s = N_s / r_s and N_{s+1} = t_s, so t_s is the product
+of the radices after stage s, and t_{S-1} = 1. A buffer position p in
+[0, M) has the digits d_s = floor(p / t_s) mod r_s, so that
+p = sum of d_s x t_s.
+
+Sequence source
+---------------
+
+The sequence source produces x(n), n = 0 ... M - 1, from one bit b(n) per
+sample by pi/2-BPSK mapping, as in 3GPP TS 38.211, Section 5.1.1:
+
+- v = +23170 when b(n) = 0 and -23170 when b(n) = 1 (23170 is 1/sqrt(2)
+  in Q1.15).
+- For even n, x(n) = (v, v) as (real, imaginary).
+- For odd n, x(n) = (-v, v).
+
+For M of 30 and above, b(n) = c(n) of the length-31 Gold sequence of
+3GPP TS 38.211, Section 5.2.1, with Nc = 1600 and the 31-bit c_init of
+the request:
+
+- x1(0) = 1, x1(1 ... 30) = 0, x2(i) = bit i of c_init.
+- x1(n + 31) = x1(n + 3) xor x1(n).
+- x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n).
+- c(n) = x1(n + 1600) xor x2(n + 1600).
+
+The hardware loads x1 with its constant state at n = 1600 and x2 with
+A^1600 applied to c_init, where A is the one-step update of x2. A^1600 is
+a constant 31 x 31 matrix over GF(2), so the jump takes one cycle. The
+generator then advances four chips per cycle.
+
+For M of 24 and below, b(n) comes from the low-PAPR pi/2-BPSK tables of
+3GPP TS 38.211, Section 5.2.3 (type 2 sequences for M = 6, 12, 18 and 24,
+30 groups each), held in a cell ROM of 30 x (6 + 12 + 18 + 24) = 1,800
+bits and addressed by the request's table group u.
+
+.. note::
+
+   The table values of TS 38.211 could not be obtained on the machines
+   where this block is built, so the ROM holds a placeholder pattern at
+   its full size and format. The pattern comes from
+   ``model/make_table_rom.py`` and is not the standard's. Replacing it is
+   an open item: the generator's table is the only input to change, and
+   the model and ROM follow from it.
+
+Placeholder rule: bit n of group u for length M is bit 31 of the 32-bit
+value ((u x 1,800 + offset(M) + n + 1) x 2654435761) mod 2^32, where
+offset(M) is 0, 6, 18 and 36 for M = 6, 12, 18 and 24.
+
+DFT
+---
+
+The engine computes the forward DFT, X(k) = sum over n of x(n)
+exp(-2 pi i n k / M), by decimation in frequency, in place. Stage s reads
+the buffer as array A_s and writes A_{s+1}, with A_0 = x in natural
+order. For every h in [0, M / N_s) and q in [0, t_s), stage s forms a
+butterfly on the r = r_s inputs
+
+    a_j = A_s[h N_s + j t_s + q],  j = 0 ... r - 1
+
+and writes its r outputs to the same positions:
+
+    A_{s+1}[h N_s + k t_s + q] = round_s(twiddle(b_k, e_k)),  k = 0 ... r - 1
+
+with b_k the butterfly output and e_k = (k x q x M / N_s) mod M the
+twiddle exponent. After the last stage, bin k is at position
+P(k) = sum of k_s x t_s, where k_s are the digits of k with k_0 the least
+significant (k = k_0 + r_0 (k_1 + r_1 (k_2 + ...))). The shaper reads
+the bins through this map.
+
+Fixed-point rules
+~~~~~~~~~~~~~~~~~
+
+All values are integers. rhe(v, n) divides v by 2^n and rounds half to
+even: with f = floor(v / 2^n) and rem = v - f 2^n, the result is f + 1
+when rem > 2^(n-1), or when rem = 2^(n-1) and f is odd, and f otherwise.
+rhe(v, 0) = v. sat16 clamps to [-32768, 32767].
+
+Butterfly
+    The constants are C(m) = (cr(m), -si(m)), with cr(m) and si(m) equal to
+    32768 cos(2 pi m / r) and 32768 sin(2 pi m / r) rounded to the nearest
+    integer:
+
+    =====  =========================================================
+    Radix  cr(1 ... r-1) and si(1 ... r-1)
+    =====  =========================================================
+    2      cr = -32768; si = 0
+    3      cr = -16384, -16384; si = 28378, -28378
+    4      cr = 0, -32768, 0; si = 32768, 0, -32768
+    5      cr = 10126, -26510, -26510, 10126; si = 31164, 19261,
+           -19261, -31164
+    =====  =========================================================
+
+    cr(0) = 32768 and si(0) = 0. Output k is
+    b_k = rhe(sum over j of a_j x C(j k mod r), 15), each part rounded
+    separately, using the complex product
+    (x + iy)(c + id) = (xc - yd) + i(xd + yc). For radix 2 and 4 the sum is
+    a multiple of 2^15 and the rounding is exact. b_k fits in 19 bits.
+    Any factorisation is allowed (for example sums and differences of
+    legs j and r - j) as long as the exact sum is the same.
+
+Twiddle product
+    When e_k = 0, and always for k = 0, p_k = b_k. Otherwise the twiddle
+    W = (wr, wi) of exponent e_k comes from the twiddle store (below), and
+    p_k = (rhe(re(b_k) wr - im(b_k) wi, 15), rhe(re(b_k) wi + im(b_k) wr, 15)).
+    p_k fits in 21 bits.
+
+Stage rounding
+    Each part of the stored output is sat16(rhe(p_k, shift_s)), where
+    shift_s in 0 ... 3 is the request's shift field for stage s.
+
+Twiddle store and unfold
+------------------------
+
+A twiddle set for length M lies on the grid G = M when 4 divides M, and
+G = 2M otherwise, so that G / 4 is an integer. It holds the entries
+T(i) = (c_i, s_i), i = 0 ... I with I = floor(G / 8), which cover the
+first octant. Entries 2w and 2w + 1 share SRAM word w, entry 2w in bits
+[31:0]; in each entry the cosine is in bits [15:0] and the sine in bits
+[31:16].
+
+The cosine and sine of the grid angle 2 pi g / G are unfolded from the
+octant by swaps and sign changes, as the sine ROM example in the
+reference chapter folds a quarter sine table over the four quadrants
+(Concurrent Code: Practice, Example 11.3, Sine calculator with integers
+and ROM-type memory). Here the table covers an octant, so the fold uses
+one more level of symmetry, cos(pi/2 - x) = sin(x):
+
+1. Q = floor(g / (G / 4)) and g' = g - Q G / 4.
+2. If 2 g' <= G / 4, (c, s) = T(g'). Otherwise (c, s) = (s_j, c_j) with
+   j = G / 4 - g'.
+3. (cos, sin) = (c, s), (-s, c), (-c, -s) or (s, -c) for Q = 0, 1, 2, 3.
+
+Negation here wraps in 16 bits (the negation of -32768 is -32768). The
+twiddle of exponent e is W = (cos, -sin) at g = e G / M. The shaper uses
+cos at g = k G / M for bin k.
+
+Shaper and output
+-----------------
+
+Bin k is read from position P(k) of buffer B, and its gain is
+
+    gain_k = sat16(c0 + rhe(c1 x cos_k, 15))
+
+with c0 and c1 from the request (Q2.14) and cos_k the unfolded cosine of
+2 pi k / M. Each part of the output sample is sat16(rhe(X x gain_k, 14)).
+Four bins form a beat as ``doc/interface.rst`` describes.
+
+Sample buffers
+--------------
+
+Each of buffers A and B has four banks, and each bank is one
+``fakeram_256x64`` macro of 256 words of 64 bits behind the wrapper
+``sram_256x64``. A word holds two samples, even position in bits
+[31:0]. The macro has no write mask, so every write writes a whole word.
+
+Word map
+~~~~~~~~
+
+Position p is held in word half d_{S-1} mod 2. The word digits are
+d_0 ... d_{S-2} and e = floor(d_{S-1} / 2), which is 0 when the last
+radix is 2. Then:
+
+- bank = (d_0 + ... + d_{S-2} + e) mod 4.
+- For M up to 1,536, let z be the first stage of radix 3. The row is the
+  mixed-radix number formed by the word digits other than d_z, most
+  significant first (d_0 first, e last). It is below 256 because M / 6 is
+  at most 256.
+- For M = 1,620, let z3 be the first radix-3 stage and z5 the radix-5
+  stage. The row is 4 x R + L, where R is the mixed-radix number of the
+  word digits other than d_z3 and d_z5, and L is the number of pairs
+  (a, b), a in [0, 3) and b in [0, 5), with (a + b) mod 4 equal to
+  (d_z3 + d_z5) mod 4 that come before (d_z3, d_z5) in the order b first,
+  then a. The largest row is 215.
+
+The map places the r words of every butterfly pair (below) of a stage
+other than the last in r different banks for r up to 4, and puts at
+most two in one bank for r = 5. The model checks that no two positions
+share a bank and row, for every length.
+
+Stage order of buffers
+~~~~~~~~~~~~~~~~~~~~~~
+
+Stage s writes buffer B when S - 1 - s is even and buffer A otherwise, so
+the sequence source fills A when S is odd and B when S is even.
+
+Schedule
+--------
+
+Butterfly pairs
+~~~~~~~~~~~~~~~
+
+The engine reads and writes whole words by processing butterflies in
+pairs. In a stage other than the last, t_s is even, and the butterflies
+(h, q) and (h, q + 1) for even q form a pair: leg j of both lies in one
+word, with the first butterfly in the even half. The pair reads r words,
+one per leg, and writes r words at the same bank and row of the other
+buffer. Pairs run with q in the outer loop, in steps of 2, and h in the
+inner loop, so all pairs of one q share their twiddles.
+
+In the last stage (t = 1, radix 2 or 4), butterfly h reads the words of
+positions rh to rh + r - 1, one word for radix 2 and two for radix 4, and
+butterflies h and h + 1 (h even) form a pair. When M / r is odd, the last
+pair has one butterfly. This stage has no twiddles.
+
+Slots
+~~~~~
+
+Each pair has two read slots, A and B, in consecutive cycles, and the
+same two write slots later. In a stage other than the last, slot A
+carries legs 0 to 3 and slot B leg 4 (radix 5 only). In the last stage,
+slot A carries the words of butterfly h and slot B those of h + 1. The
+word map guarantees at most one access per bank in each slot.
+
+Pairs start at intervals of max(2, ceil(2 (r - 1) / LANES)) cycles, the
+time the LANES multiplier lanes need for the pair's products. The next
+stage's first read is issued no earlier than the cycle after the last
+write of the stage before.
+
+Twiddle fetch
+~~~~~~~~~~~~~
+
+The twiddle store gives one entry per cycle. The pair of q needs the
+twiddles of exponents e_k for q and q + 1, k = 1 ... r - 1, which is
+2 (r - 1) entries, and all pairs of that q use them. The engine fetches
+the next q's set while the current q's pairs run, into a second register
+set. A pair cannot start before its set has arrived, so the first stage,
+where each q has one pair, runs at one pair per 2 (r_0 - 1) cycles.
+
+Pipeline and the read-to-write loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycles count from the pair's slot A read (cycle 0). Stages of the
+pipeline at LANES = 4:
+
+=====  ====================================================================
+Cycle  Work
+=====  ====================================================================
+0      Address and enable registers beside each macro hold slot A
+1      Macro access, bank multiplexer, read register; slot B address held
+2      Slot B read register
+3      Read crossbar into the leg registers of both butterflies
+4, 5   Butterfly of the first butterfly (sums, constant networks, rounding)
+5, 6   Butterfly of the second
+6-8    Multiplier lanes, first butterfly (Booth partial products,
+       compression, final add and product rounding)
+7-9    Multiplier lanes, second butterfly
+9      Stage shift, rounding and saturation of the first butterfly, into
+       the write-combine register beside the target macro
+10     The same for the second butterfly
+11     Slot A write
+12     Slot B write
+=====  ====================================================================
+
+The loop from a pair's last read to its last write is 12 cycles here,
+counting both. At LANES = 2 a radix-4 pair needs three cycles of the
+lanes and a radix-5 pair four, so the last product finishes later:
+
+=====  ========  ============================  ==================
+Radix  LANES     last write (cycle)            loop from slot B
+=====  ========  ============================  ==================
+2, 3   4 or 2    12                            12
+4      4         12                            12
+5      4         12                            12
+4      2         13                            13
+5      2         14                            14
+=====  ========  ============================  ==================
+
+No length reaches the architectural limit of 16 cycles. Products and
+legs that need no product move through delay registers of the same
+length, so every output of a pair arrives at the same stage. The model
+counts the loop for each radix and LANES value, and an RTL assertion
+checks that no stage's last write comes more than 16 cycles after its
+last read.
+
+Fill and output
+~~~~~~~~~~~~~~~
+
+The sequence source writes two words (four samples) per cycle in natural
+order. When the two words fall in one bank, the second waits for the
+next cycle. The shaper reads one bin per cycle and one cosine per cycle,
+so a beat takes four cycles.
+
+Units
+-----
+
+=====================  ==================================================================
+Unit                   Contents
+=====================  ==================================================================
+``packet_unit``        s_axis skid buffer, header parse, field checks, request queue of
+                       four, twiddle load writer, binding, status
+``sequence_source``    Gold generator with the 1,600-chip jump, table ROM, pi/2-BPSK
+                       mapper, fill writer
+``twiddle_store``      Two twiddle macros with their lengths and valid flags, the read
+                       port for the engine and the shaper, and the unfold
+``sample_buffer``      Buffers A and B, four macros each, with bank address, enable and
+                       write registers beside each macro
+``dft_engine``         Stage planner, address generator and word map, twiddle fetch, read
+                       crossbar, ``butterfly``, ``multiplier_lane`` x LANES, stage
+                       rounding, write-combine
+``shaper_output``      Bin reader, gain, output multiply, packing, m_axis skid buffer
+``reset_sync``         rst_n input register and one distribution register per unit
+``clock_gate``         Wrapper of the integrated clock-gating cell
+``sram_256x64``        Wrapper of ``fakeram_256x64``
+=====================  ==================================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` instance of an ICG cell with SE tied
+to ``scan_en`` and ENA = (functional enable) OR (the unit's reset). The
+reset term makes every synchronous reset reach gated registers even when
+their unit is idle. Gates are few and large: the multiplier lanes, the
+butterfly, the stage rounding, each buffer's address and write registers,
+the shaper and the request queue.
+
+Reset
+~~~~~
+
+rst_n is sampled by the first register of ``reset_sync``, whose output is
+registered once more in each unit's distribution register. A unit is in
+reset in the cycles in which its distribution register is set, which
+begins two edges after the reset edge. Every control register has a
+synchronous reset from its unit's reset. Data registers have no reset,
+and every data register whose value reaches an output is qualified by a
+valid bit that is reset. ``s_axis_tready`` and ``m_axis_tvalid`` are
+also cleared directly from the rst_n input register, so that neither
+port can transfer from the first cycle after the reset edge. No flop has
+an asynchronous reset, because the kit's scan flops have none.
+
+The minimum reset length is four cycles of rst_n low. One cycle of unit
+reset clears every control register, valid bit and handshake, and the
+clock gates pass clock during it. Four cycles give margin for the input
+register and distribution stage.
+
+The SRAM chip enables are held low while a unit is in reset and while
+``test_mode`` is high.
+
+Scan
+~~~~
+
+Every flop is replaced by a scan flop and stitched into 16 chains of
+equal length (within one flop) after global placement, by the project's
+own script. Scan ports stand in the RTL, with ``scan_out`` tied low
+there. The kit's scan flops have only an inverted output, so each chain
+inverts at every flop, which the scan test accounts for.
+
+Parameters and naming
+~~~~~~~~~~~~~~~~~~~~~
+
+``LANES`` (2 to 4) is the only parameter of the top level. The pipeline
+registers of the multiplier lanes and the butterfly have regular names
+(``stage1_*``, ``stage2_*`` and so on, inside ``gen_lane[i].u_lane`` and
+``u_butterfly``), so that the slicing script finds them by query.
