@@ -209,10 +209,12 @@ Reset
 four consecutive ``clk`` cycles. The edge that first samples ``rst_n`` low
 is called the reset edge.
 
-- ``s_axis_tready`` and ``m_axis_tvalid`` are low in every cycle after the
-  reset edge, until the internal reset has ended. A word or beat
-  transferred at the reset edge itself counts as sent before the reset
-  and is discarded with the rest of any partial packet or pilot.
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low from the edge after the
+  reset edge until the internal reset has ended, so no transfer takes
+  place at any edge at which the logic behind a port is in reset. A word
+  or beat transferred at the reset edge or at the edge after it counts as
+  sent before the reset. It is discarded with the rest of any partial
+  packet, or it is the last beat of the interrupted pilot.
 - Reset empties the request queue, stops any pilot being generated or
   sent, discards any partial packet, clears both stores' valid flags and
   the most recently completed set, and clears the status outputs.

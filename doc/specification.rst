@@ -192,7 +192,8 @@ one more level of symmetry, cos(pi/2 - x) = sin(x):
 3. (cos, sin) = (c, s), (-s, c), (-c, -s) or (s, -c) for Q = 0, 1, 2, 3.
 
 Negation here wraps in 16 bits (the negation of -32768 is -32768). The
-twiddle of exponent e is W = (cos, -sin) at g = e G / M. The shaper uses
+twiddle of exponent e is W = (cos, -sin) at g = e G / M, where -sin also
+wraps in 16 bits. The shaper uses
 cos at g = k G / M for bin k.
 
 Shaper and output
@@ -230,8 +231,8 @@ radix is 2. Then:
   stage. The row is 4 x R + L, where R is the mixed-radix number of the
   word digits other than d_z3 and d_z5, and L is the number of pairs
   (a, b), a in [0, 3) and b in [0, 5), with (a + b) mod 4 equal to
-  (d_z3 + d_z5) mod 4 that come before (d_z3, d_z5) in the order b first,
-  then a. The largest row is 215.
+  (d_z3 + d_z5) mod 4 that come before (d_z3, d_z5) when pairs are ordered by b, then by a
+  (b most significant). The largest row is 215.
 
 The map places the r words of every butterfly pair (below) of a stage
 other than the last in r different banks for r up to 4, and puts at
@@ -273,7 +274,8 @@ slot A carries the words of butterfly h and slot B those of h + 1. The
 word map guarantees at most one access per bank in each slot.
 
 Pairs start at intervals of max(2, ceil(2 (r - 1) / LANES)) cycles, the
-time the LANES multiplier lanes need for the pair's products. The next
+time the LANES multiplier lanes need for the pair's products. The rule
+applies to the last stage too, although it has no products. The next
 stage's first read is issued no earlier than the cycle after the last
 write of the stage before.
 
@@ -284,7 +286,9 @@ The twiddle store gives one entry per cycle. The pair of q needs the
 twiddles of exponents e_k for q and q + 1, k = 1 ... r - 1, which is
 2 (r - 1) entries, and all pairs of that q use them. The engine fetches
 the next q's set while the current q's pairs run, into a second register
-set. A pair cannot start before its set has arrived, so the first stage,
+set. The twiddles travel down the pipeline with their pair, so a register
+set is free again once the last pair of its q has started. A pair cannot
+start before its set has arrived, so the first stage,
 where each q has one pair, runs at one pair per 2 (r_0 - 1) cycles.
 
 Pipeline and the read-to-write loop
@@ -380,12 +384,13 @@ Reset
 rst_n is sampled by the first register of ``reset_sync``, whose output is
 registered once more in each unit's distribution register. A unit is in
 reset in the cycles in which its distribution register is set, which
-begins two edges after the reset edge. Every control register has a
+begins at the edge after the reset edge. Every control register has a
 synchronous reset from its unit's reset. Data registers have no reset,
 and every data register whose value reaches an output is qualified by a
 valid bit that is reset. ``s_axis_tready`` and ``m_axis_tvalid`` are
-also cleared directly from the rst_n input register, so that neither
-port can transfer from the first cycle after the reset edge. No flop has
+also cleared directly from the rst_n input register, at the same edge at
+which the units' resets are set, so that neither port transfers at an
+edge at which the logic behind it is in reset. No flop has
 an asynchronous reset, because the kit's scan flops have none.
 
 The minimum reset length is four cycles of rst_n low. One cycle of unit

@@ -1,0 +1,157 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, by working
+concrete cases through it: area and pin counts against the floorplan,
+timing budgets across boundaries and corners, the clock and power plans,
+and the design's own hazards. A second reading of the plan and the
+requirements added the cases R-1 to R-4. Each finding that held is listed
+below with its severity, the fix and the test or run that covers it. The
+last column names the bench run (``+test=...``), model report or flow
+step, so you can rerun it.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 26 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - rst_n is asserted while a clock gate is closed, for example with two
+       requests queued and nothing moving, or with m_axis stalled at beat
+       200 of a 1,620 pilot. The gated registers never see the synchronous
+       reset, so stale requests or half a pilot come out afterwards.
+     - Blocks
+     - Every gate enable is the functional enable OR the unit's reset.
+     - Bench runs ``reset_queue`` and ``reset_stall`` (reset with the queue
+       full and with m_axis stalled in mid-pilot, at the minimum length);
+       gate-level simulation from random starts in sign-off.
+   * - DR-2
+     - M = 6 ends in a beat with two bins and two undefined lanes. 14 of the
+       53 lengths end this way and the mapper cannot tell.
+     - Blocks
+     - ``m_axis_tkeep`` marks the valid bytes, and the two pad samples are
+       zero.
+     - Bench run ``tkeep`` at M = 6, 30 and 1,458, and every beat of
+       ``sweep``.
+   * - DR-3
+     - In shift mode at FF, a scan link into a flop whose clock arrives
+       30 ps later has about -5 ps of hold slack. The flow never repairs it
+       when its timer sees scan_en = 1 at the clock gates, because an ICG
+       with SE high passes no edge in OpenSTA.
+     - Blocks sign-off
+     - The flow's constraints leave scan_en and test_mode free, so chain
+       links get hold repair.
+     - Sign-off timing in mode shift at FF; scan shift simulation through
+       all 16 chains on the routed netlist.
+   * - DR-4
+     - A twiddle load for 1,620 starts into the store that holds the idle
+       600 set, is truncated at word 120, and the next 600 request runs on
+       a half-written set. Or a load overwrites the store that the shaper
+       is still reading after the last stage.
+     - Blocks
+     - Loads go only to the store that does not hold the most recently
+       completed set. A store is invalid from its first written word until
+       a correct tlast, and a binding is released at the pilot's last beat.
+     - Bench run ``binding``: load while both stores are bound, load after
+       all pilots, back-to-back loads, truncated and oversized loads,
+       request for a length never loaded.
+   * - DR-5
+     - A hand-built trunk of 110 to 140 ps on top of a stock tree of up to
+       480 ps gives 420 to 600 ps of insertion, against the 350 ps limit.
+       Many small gated branches add skew.
+     - Blocks
+     - One tree from the pin, clock wires estimated on M5, BUFx12-class
+       LVT or SLVT buffers, few large clock gates. A trunk is tried only if
+       the measured tree misses.
+     - The clock script after every tree build: insertion and skew at every
+       sink, SRAM clock pins included, at SS and FF.
+   * - DR-6
+     - On a doubled grid (M = 1,458) consecutive bins sit two grid entries
+       apart, and at M = 1,620 the quarter period (405) is odd, so pairs of
+       adjacent twiddles straddle SRAM words.
+     - Costs margin
+     - The engine fetches one twiddle entry per cycle into a look-ahead
+       register set, and the shaper reads one cosine per bin, so no access
+       depends on the pairing of entries within a word. The schedule model
+       counts the stalls this costs.
+     - Schedule model cycle counts for all 53 lengths; bench figures
+       ``pilot_cycles_1620`` and ``pilot_cycles_max``.
+   * - DR-7
+     - A radix-5 pair needs two read slots and two write slots, so the
+       read-to-write loop is far longer than the 12 cycles first assumed.
+     - Costs margin; blocks any wire stage at LANES = 2
+     - The loop is tabulated per radix and LANES value (12 to 14 cycles).
+       No wire stage sits inside it.
+     - Schedule model loop count; RTL assertion that no stage's last write
+       comes more than 16 cycles after its last read, in every bench run.
+   * - DR-8
+     - At M = 1,620 a radix-4 first stage has legs at stride 405, which is
+       odd, so the sequence source cannot fill whole words in a
+       butterfly-paired layout, and the SRAM has no write mask.
+     - Blocks
+     - The DFT runs in place by decimation in frequency. The last stage is
+       of radix 2 or 4, so the two samples of a word differ only in the
+       last digit, and every other stage pairs two butterflies whose legs
+       share words. The fill is in natural order.
+     - Schedule model proof of a conflict-free, whole-word schedule for all
+       53 lengths, fill and output included; RTL bank assertion; bench run
+       ``sweep``.
+   * - DR-9
+     - 100 to 150 mW in about 0.03 mm2 is 3.6 to 5.4 W/mm2. Scaled from the
+       one measured case on this kit, static drop would be 2.9 to 4.4%,
+       over the 2.5% limit.
+     - Blocks
+     - Feed points on the M9 straps at a 40 um pitch, each with a pad-wide
+       feed, stated as an integration requirement. M8 and M9 are sized from
+       the workload's power.
+     - Sign-off static IR on the routed layout with those sources.
+   * - DR-10
+     - 1,620 is not the slowest length: 1,458 and the lengths with many
+       radix-2 factors take longer at some LANES values, and only 1,620 was
+       to be measured.
+     - Minor
+     - The schedule model names the slowest length for each LANES value.
+     - Bench figure ``pilot_cycles_max`` over every length.
+   * - DR-11
+     - South-row macros at R0 or MY put rd_out at the die edge, 42 um from
+       the channel mouth.
+     - Minor
+     - The south row is flipped (MX and R180).
+     - The floorplan check in CI (macro orientation and pin sides).
+   * - R-1
+     - Mode shift held scan_en at 1 by case analysis. Every flop behind a
+       clock gate is then unclocked in OpenSTA, so no mode times the scan
+       links between gated flops, and a link short of hold at FF would pass
+       sign-off.
+     - Blocks sign-off
+     - Mode shift sets test_mode = 1 and leaves scan_en free, so gated
+       clocks propagate and every chain link is timed.
+     - Sign-off timing in mode shift (no unclocked register, hold at FF);
+       ``signoff run --early`` in CI.
+   * - R-2
+     - With the plan's decimation-in-time pipeline at LANES = 2, a radix-5
+       pair finishes its products two cycles later than assumed and the
+       loop reaches 17 cycles, over the limit of 16.
+     - Blocks at LANES = 2
+     - The butterfly now precedes the multiplier lanes, takes two stages,
+       and the stage rounding writes straight into the write-combine
+       register. The loop at LANES = 2 is 14 cycles for radix 5.
+     - Schedule model loop count for LANES = 2, 3 and 4; RTL loop
+       assertion.
+   * - R-3
+     - In mid-packet, s_axis_tready stays high one edge too long after the
+       reset edge, so a word is accepted while the packet unit is already
+       in reset, and is lost.
+     - Blocks
+     - s_axis_tready and m_axis_tvalid are cleared from the rst_n input
+       register, one edge before the units' resets, and rise only after
+       the packet unit's reset has ended.
+     - Bench runs ``reset_packet`` and ``reset_first`` (reset in every
+       cycle of a packet, and a word in the first cycle that tready allows).
