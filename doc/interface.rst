@@ -117,7 +117,8 @@ Packet errors
 A packet with an error is consumed up to and including its tlast word
 and then dropped. ``stat_error`` pulses high for one cycle with
 ``stat_error_code``, no later than 8 cycles after the word at which the
-error is found.
+error is found. For an oversized packet that word is the expected last
+word.
 
 ====  ==================================================================================
 Code  Error
@@ -163,6 +164,10 @@ Output                 Meaning
 ``stat_set_valid[n]``  Twiddle store n holds a complete set
 =====================  ===================================================================
 
+``stat_idle`` rises no later than 32 cycles after the last beat of the
+last pilot, and ``stat_set_valid`` follows a load's first table word or
+its tlast word within 32 cycles.
+
 Requests, twiddle sets and back-pressure
 ----------------------------------------
 
@@ -177,9 +182,12 @@ the queue or a port.
    set. If that set's length differs from the request's M, or no set has
    been completed, the request is rejected with code 6 and produces no
    output.
-2. Accepted requests enter a queue of four. When the queue is full, the
-   request's tlast word is not accepted (``s_axis_tready`` low) until an
-   entry frees. Requests run strictly one at a time, in order.
+2. Accepted requests enter a queue of four. A request leaves the queue
+   when its sequence fill starts, so with a pilot still being sent and the
+   next one in the engine, six requests can be outstanding. When the queue
+   is full, the request's tlast word is not accepted (``s_axis_tready``
+   low) until an entry frees. Requests run strictly one at a time, in
+   order.
 3. A request's binding is released at its m_axis beat with tlast,
    because the shaper reads the store's cosines until then.
 4. A twiddle load always writes the store that does not hold the most
@@ -218,8 +226,8 @@ is called the reset edge.
 - Reset empties the request queue, stops any pilot being generated or
   sent, discards any partial packet, clears both stores' valid flags and
   the most recently completed set, and clears the status outputs.
-- ``s_axis_tready`` rises again three cycles after the first edge that
-  samples ``rst_n`` high, and a word may be transferred at that edge.
+- The first word after a reset can be transferred at the third edge
+  after the first edge that samples ``rst_n`` high.
   Nothing from before the reset appears on m_axis after it.
 - SRAM contents are not cleared. A twiddle set must be loaded again
   after every reset.
