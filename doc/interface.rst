@@ -206,6 +206,12 @@ the queue or a port.
 8. A request for a length that has never been loaded is rejected (code 6)
    even if its length equals that of an invalid or older store.
 
+The port stalls by packet type and state, before the packet's contents
+are checked. A request's last word waits whenever the queue is full, even
+if the request is later rejected, and the table words of a twiddle load
+wait whenever its target store is bound, even if the load has an
+unsupported length.
+
 The order between a request's m_axis output and later s_axis packets is
 free: packets keep being accepted while a pilot is sent, as long as the
 queue and the rules above allow.

@@ -351,18 +351,20 @@ Units
 =====================  ==================================================================
 Unit                   Contents
 =====================  ==================================================================
-``packet_unit``        s_axis skid buffer, header parse, field checks, request queue of
-                       four, twiddle load writer, binding, status
+``packet_unit``        s_axis input stage with a registered ready, header parse, field
+                       checks, request queue of four, twiddle load writer, the stores'
+                       lengths and valid flags, binding, status
 ``sequence_source``    Gold generator with the 1,600-chip jump, table ROM, pi/2-BPSK
-                       mapper, fill writer
-``twiddle_store``      Two twiddle macros with their lengths and valid flags, the read
-                       port for the engine and the shaper, and the unfold
+                       mapper, four samples per cycle to the engine
+``twiddle_store``      Two twiddle macros, their write port, and the read port with the
+                       unfold (fixed latency of three cycles)
 ``sample_buffer``      Buffers A and B, four macros each, with bank address, enable and
                        write registers beside each macro
-``dft_engine``         Stage planner, address generator and word map, twiddle fetch, read
-                       crossbar, ``butterfly``, ``multiplier_lane`` x LANES, stage
-                       rounding, write-combine
-``shaper_output``      Bin reader, gain, output multiply, packing, m_axis skid buffer
+``dft_engine``         Stage planner, address generator and word map, fill writer, twiddle
+                       fetch, read crossbar, ``butterfly``, ``multiplier_lane`` x LANES,
+                       stage rounding, write-combine, and the bin reader, which reads the
+                       bins in natural order and fetches each bin's cosine
+``shaper_output``      Gain, output multiply, packing and the m_axis output register
 ``reset_sync``         rst_n input register and one distribution register per unit
 ``clock_gate``         Wrapper of the integrated clock-gating cell
 ``sram_256x64``        Wrapper of ``fakeram_256x64``

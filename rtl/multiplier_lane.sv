@@ -193,8 +193,10 @@ module multiplier_lane (
   end
 
   always_ff @(posedge clk) begin
-    stage1_real_row <= real_level;
-    stage1_imag_row <= imag_level;
+    for (int row = 0; row < 4; row++) begin
+      stage1_real_row[row] <= real_level[row];
+      stage1_imag_row[row] <= imag_level[row];
+    end
   end
 
   // Compress 4 rows to 2
