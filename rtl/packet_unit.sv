@@ -407,7 +407,9 @@ module packet_unit (
     .count      (queue_count)
   );
 
-  // Hold back the next word while the queue or the load target is busy
+  // Decide ready one word ahead, because the word that must wait is named at
+  // the port: word 3 of a request while the queue is full, and every table
+  // word of a load while its store is still bound
   assign queue_count_next = queue_count + 3'(push) - 3'(pop);
   assign recent_set_next = set_recent | load_done;
   assign recent_store_next = load_done ? load_store : recent_store;
@@ -418,6 +420,7 @@ module packet_unit (
   assign wait_load = port_kind_next == KIND_LOAD && port_position_next != 3'd0 &&
                      bound_next[target_next] != 3'd0;
 
+  // Clear ready from the reset input register, one edge ahead of the unit reset
   always_ff @(posedge clk) begin
     if (unit_rst || !rst_q_n) begin
       tready <= 1'b0;

@@ -17,7 +17,9 @@ module reset_sync (
     rst_q_n <= rst_n;
   end
 
-  // Drive one reset register per unit
+  // Keep a separate register for each unit so that it can be placed beside
+  // its unit. Synthesis would otherwise merge them.
+  (* keep *)
   always_ff @(posedge clk) begin
     rst_packet   <= ~rst_q_n;
     rst_sequence <= ~rst_q_n;

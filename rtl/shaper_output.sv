@@ -230,7 +230,8 @@ module shaper_output (
     end
   end
 
-  // Hold beats in a two-entry output buffer
+  // Hold beats in a two-entry output buffer, cleared from the reset input
+  // register one edge ahead of the unit reset
   assign push = beat_valid && !skid_valid;
   assign live = rst_q_n && !unit_rst;
   assign take = out_valid && m_axis_tready;
