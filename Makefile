@@ -54,8 +54,8 @@ early: global_place
 
 # Floorplan and scan targets on the placed database, and the check's own bad-input test
 check-floorplan: global_place
-	openroad -no_init -exit -threads 1 scripts/check_floorplan.tcl
-	sh tests/check_floorplan_bad.sh
+	FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
+	FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LANES=$(LANES) bash tests/check_floorplan_bad.sh
 
 # Everything CI runs
 ci: model bench early check-floorplan

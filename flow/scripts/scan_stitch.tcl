@@ -1,0 +1,199 @@
+# Scan chain stitching by placement
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+set chain_count 16
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFHx* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "scan_stitch: only $flop_count scan flops for $chain_count chains"
+}
+puts "scan_stitch: $flop_count scan flops"
+
+# Find the scan ports
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach {direction ports} {in scan_inputs out scan_outputs} {
+    set port [$block findBTerm "scan_$direction\[$chain\]"]
+    if {$port eq "NULL"} {
+      error "scan_stitch: the design has no port scan_$direction\[$chain\]"
+    }
+    lappend $ports $port
+  }
+}
+
+# Order the chains by their ports from west to east
+# Each chain takes one vertical strip of the core, so the chain whose ports
+# lie furthest west takes the western strip.
+set chain_keys {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set in_box [[lindex $scan_inputs $chain] getBBox]
+  set out_box [[lindex $scan_outputs $chain] getBBox]
+  lappend chain_keys [list [expr {[$in_box xMin] + [$out_box xMin]}] $chain]
+}
+set strip_chains {}
+foreach key [lsort -integer -index 0 [lsort -integer -index 1 $chain_keys]] {
+  lappend strip_chains [lindex $key 1]
+}
+
+# Split the flops into strips of equal count, west to east
+# Global placement leaves cells off the rows, so each half strip is walked
+# in bands of one row height.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set flops [lsort -integer -index 0 $flops]
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set chains [dict create]
+set first 0
+for {set strip 0} {$strip < $chain_count} {incr strip} {
+  set length [expr {$base + ($strip < $extra ? 1 : 0)}]
+  set members [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+
+  # Run up the western half of the strip and back down the eastern half
+  # so that both ends of the chain come out at the south edge, where its
+  # ports are. Each half is walked band by band, alternating in x.
+  set half [expr {($length + 1) / 2}]
+  set order {}
+  foreach part [list [lrange $members 0 [expr {$half - 1}]] [lrange $members $half end]] direction {increasing decreasing} {
+    set rows [dict create]
+    foreach member $part {
+      dict lappend rows [expr {[lindex $member 1] / $row_height}] $member
+    }
+    set row_index 0
+    foreach y [lsort -integer -$direction [dict keys $rows]] {
+      set sense [expr {$row_index % 2 ? "-decreasing" : "-increasing"}]
+      foreach member [lsort -integer $sense -index 0 [dict get $rows $y]] {
+        lappend order $member
+      }
+      incr row_index
+    }
+  }
+  dict set chains [lindex $strip_chains $strip] $order
+}
+
+# Find the net behind an input port's buffers
+proc scan_port_input_net {port} {
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] [$port getName]]
+    $port connect $net
+  }
+  while {1} {
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+      return $net
+    }
+    set load [lindex $loads 0]
+    if {![string match BUF* [[[$load getInst] getMaster] getName]]} {
+      return $net
+    }
+    set output_net ""
+    foreach term [[$load getInst] getITerms] {
+      if {[$term isOutputSignal]} {
+        set output_net [$term getNet]
+      }
+    }
+    if {$output_net eq "" || $output_net eq "NULL"} {
+      return $net
+    }
+    set net $output_net
+  }
+}
+
+# Detach an output port from its tie, keeping its buffers
+# The RTL ties scan_out low. Returns the buffer input or port to drive.
+proc scan_port_output_sink {port} {
+  set sink $port
+  set net [$port getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver $term
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set driver_inst [$driver getInst]
+    set driver_cell [[$driver_inst getMaster] getName]
+    set sinks [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    if {[string match BUF* $driver_cell] && $sinks == 1} {
+      set sink [$driver_inst findITerm A]
+      set net [$sink getNet]
+      continue
+    }
+    if {![string match TIE* $driver_cell]} {
+      error "scan_stitch: [$port getName] is driven by $driver_cell [$driver_inst getName], not by a tie"
+    }
+    $sink disconnect
+    if {$sinks == 1} {
+      odb::dbInst_destroy $driver_inst
+      odb::dbNet_destroy $net
+    }
+    return $sink
+  }
+  if {$net ne "NULL"} {
+    $sink disconnect
+  }
+  return $sink
+}
+
+# Connect each chain: scan_in, then QN to SI from flop to flop, then scan_out
+set longest 0
+set total 0
+foreach chain [lsort -integer [dict keys $chains]] {
+  set net [scan_port_input_net [lindex $scan_inputs $chain]]
+  set previous ""
+  foreach member [dict get $chains $chain] {
+    lassign $member x y inst
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    if {$previous ne ""} {
+      set link [expr {abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+      set longest [expr {max($longest, $link)}]
+      incr total $link
+    }
+    set net [[$inst findITerm QN] getNet]
+    set previous $member
+  }
+  set sink [scan_port_output_sink [lindex $scan_outputs $chain]]
+  $sink connect $net
+}
+
+# Write the chain order
+set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
+set stream [open $chain_file w]
+puts $stream "# Generated by flow/scripts/scan_stitch.tcl"
+puts $stream "# Chain i runs from scan_in\[i\] to scan_out\[i\]. Position 0 is next to"
+puts $stream "# scan_in, and every flop inverts, since the scan flop has only QN."
+puts $stream "# Names are as in the database: without the backslashes they are the"
+puts $stream "# escaped identifiers of the Verilog netlist."
+puts $stream "# chain position instance"
+set lengths {}
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach member [dict get $chains $chain] {
+    puts $stream "$chain $position [[lindex $member 2] getName]"
+    incr position
+  }
+  lappend lengths $position
+}
+close $stream
+
+set lengths [lsort -integer $lengths]
+puts "scan_stitch: $chain_count chains of [lindex $lengths 0] to [lindex $lengths end] flops,\
+  link length [format %.0f [expr {double($total) / $dbu}]] um in all,\
+  longest [format %.1f [expr {double($longest) / $dbu}]] um"
+puts "scan_stitch: chain order in $chain_file"
