@@ -8,6 +8,7 @@ SIGNOFF_CONFIG := signoff/jute_rsg.toml
 SIGNOFF_OUT := build/signoff
 
 include flow/flow.mk
+include flow/views.mk
 
 .PHONY: all model cases sim bench mutants coverage early check-floorplan ci signoff clean
 
