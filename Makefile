@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all model cases sim bench mutants coverage early check-floorplan ci signoff clean
+.PHONY: all model cases sim bench mutants coverage early check-floorplan four-state scan-shift ci signoff clean
 
 all: place
 
@@ -57,6 +57,14 @@ early: global_place
 check-floorplan: global_place
 	FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb openroad -no_splash -exit scripts/check_floorplan.tcl
 	FLOORPLAN_CHECK_DB=$(FLOW_RESULTS)/3_3_place_gp.odb LANES=$(LANES) bash tests/check_floorplan_bad.sh
+
+# Four-state reset check and scan shift through every chain
+four-state:
+	bash tests/four_state/run.sh RTL
+	bash tests/four_state/run.sh $(FLOW_RESULTS)/6_final.odb
+
+scan-shift:
+	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
 
 # Everything CI runs
 ci: model bench early check-floorplan

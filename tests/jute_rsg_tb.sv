@@ -41,6 +41,7 @@ module jute_rsg_tb;
   localparam int READY_LOW = 0;
   localparam int READY_HIGH = 1;
   localparam int READY_RANDOM = 2;
+  localparam int READY_AFTER_VALID = 3;
 
   localparam bit [7:0] SEGMENT_END = 8'hFF;
 
@@ -144,6 +145,8 @@ module jute_rsg_tb;
   int ready_percent = 100;
   longint ready_stop_at = 64'hFFFF_FFFF;
   longint ready_release = 0;
+  int valid_age = 0;
+  int ready_delay = 0;
   int gap_percent = 0;
   int gap_longest = 1;
   bit [31:0] random_state = 32'h1234_5678;
@@ -216,6 +219,9 @@ module jute_rsg_tb;
     end
     if (stall_limit != 0 && cycle - last_progress > stall_limit) begin
       $display("BENCH FAIL");
+      if (ready_mode == READY_AFTER_VALID) begin
+        $display("m_axis_tready waits for m_axis_tvalid here, so the block may be waiting for tready");
+      end
       $fatal(1, "%s: watchdog, no transfer for %0d cycles (expected beat %0d of segment %0d)",
              test_name, cycle - last_progress, beats_in_segment, segment);
     end
@@ -385,6 +391,16 @@ module jute_rsg_tb;
       held_valid = 1'b0;
     end
 
+    // Age of the waiting beat, for a sink that answers tvalid
+    if (ready_mode == READY_AFTER_VALID) begin
+      if (m_axis_tvalid === 1'b1 && !m_axis_tready) begin
+        valid_age++;
+      end else begin
+        valid_age = 0;
+        ready_delay = int'(next_random() % 4);
+      end
+    end
+
     // Start a new segment after the transfers that count before the reset
     if (edge_index == switch_edge) begin
       int skipped;
@@ -418,6 +434,7 @@ module jute_rsg_tb;
     case (ready_mode)
       READY_HIGH: ready = 1'b1;
       READY_RANDOM: ready = (next_random() % 100) < 32'(ready_percent);
+      READY_AFTER_VALID: ready = m_axis_tvalid === 1'b1 && valid_age >= ready_delay;
       default: ready = 1'b0;
     endcase
     if (longint'(beats_in_segment) >= ready_stop_at) begin

@@ -44,6 +44,7 @@ CHECK_IDLE = 0x02
 READY_LOW = 0
 READY_HIGH = 1
 READY_RANDOM = 2
+READY_AFTER_VALID = 3
 
 # Memory sizes of the testbench
 STIMULUS_DEPTH = 1 << 14
@@ -327,6 +328,16 @@ def make_stalls():
         case.request(length, c1=case.random.randrange(-8192, 8193))
         if index % 5 == 4:
             case.send([0x3 << 28])
+
+    # An AXI4-Stream sink may wait for tvalid before it raises tready, so the
+    # block must present each beat without waiting for tready.
+    case.say("tready raised only after tvalid")
+    case.ready(READY_AFTER_VALID)
+    for length in (30, 6, 162, 90):
+        if length != previous:
+            case.load(length)
+            previous = length
+        case.request(length, c1=case.random.randrange(-8192, 8193))
     case.wait_idle()
     return case
 

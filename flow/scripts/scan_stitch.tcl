@@ -149,6 +149,18 @@ proc scan_port_output_sink {port} {
   return $sink
 }
 
+# Find the gate cell and test_mode for the chain ends
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+if {$gate_master eq "NULL"} {
+  error "scan_stitch: no AND2x2_ASAP7_75t_L in the libraries"
+}
+set test_mode_port [$block findBTerm test_mode]
+if {$test_mode_port eq "NULL"} {
+  error "scan_stitch: the design has no port test_mode"
+}
+set test_mode_net [scan_port_input_net $test_mode_port]
+set core [$block getCoreArea]
+
 # Connect each chain: scan_in, then QN to SI from flop to flop, then scan_out
 set longest 0
 set total 0
@@ -169,8 +181,23 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set previous $member
   }
   set sink [scan_port_output_sink [lindex $scan_outputs $chain]]
-  $sink connect $net
+
+  # Gate the chain's end with test_mode
+  # The last flop of a chain is often a data register without reset, so
+  # scan_out would be unknown after reset in functional mode without the gate.
+  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+  set port_box [[lindex $scan_outputs $chain] getBBox]
+  $gate setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$gate_master getWidth])}] [$core yMin]
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $test_mode_net
+  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gate_net
+  $sink connect $gate_net
 }
+
+# Connect the supplies of the new gates
+global_connect
 
 # Write the chain order
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
