@@ -341,8 +341,10 @@ Fill and output
 ~~~~~~~~~~~~~~~
 
 The sequence source writes two words (four samples) per cycle in natural
-order. When the two words fall in one bank, the second waits for the
-next cycle. The shaper reads one bin per cycle and one cosine per cycle,
+order. The word map never puts the two words of one cycle in one bank,
+because the fill always starts on an even word and the second word adds
+an odd amount to the bank (the schedule model checks every length). The
+fill writer would still hold the second word for a cycle if they met. The shaper reads one bin per cycle and one cosine per cycle,
 so a beat takes four cycles.
 
 Units
