@@ -45,8 +45,8 @@ combinational path runs from any input port to any output port.
 
 ``scan_out`` is held low in the RTL. Scan chains are stitched after
 placement and connect ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
-(``scan_en`` = 1, ``test_mode`` = 1). Each chain's end is gated with
-``test_mode``, so ``scan_out`` stays low while ``test_mode`` is low. In functional operation both
+(``scan_en`` = 1, ``test_mode`` = 1). Each chain ends on a flop with a
+synchronous reset, so ``scan_out`` is known after a functional reset. In functional operation both
 ``scan_en`` and ``test_mode`` must be low.
 
 Data formats

@@ -149,17 +149,24 @@ proc scan_port_output_sink {port} {
   return $sink
 }
 
-# Find the gate cell and test_mode for the chain ends
-set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
-if {$gate_master eq "NULL"} {
-  error "scan_stitch: no AND2x2_ASAP7_75t_L in the libraries"
+# End every chain on a flop with a synchronous reset
+# scan_out is then known after a functional reset, with no gate between a
+# port and a port. Synthesis names such flops with the $_SDFF suffix.
+foreach chain [dict keys $chains] {
+  set order [dict get $chains $chain]
+  set last -1
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[string match {*$_SDFF*} [[lindex $order $index 2] getName]]} {
+      set last $index
+      break
+    }
+  }
+  if {$last < 0} {
+    error "scan_stitch: chain $chain has no flop with a synchronous reset to end on"
+  }
+  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+  dict set chains $chain $order
 }
-set test_mode_port [$block findBTerm test_mode]
-if {$test_mode_port eq "NULL"} {
-  error "scan_stitch: the design has no port test_mode"
-}
-set test_mode_net [scan_port_input_net $test_mode_port]
-set core [$block getCoreArea]
 
 # Connect each chain: scan_in, then QN to SI from flop to flop, then scan_out
 set longest 0
@@ -181,23 +188,8 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set previous $member
   }
   set sink [scan_port_output_sink [lindex $scan_outputs $chain]]
-
-  # Gate the chain's end with test_mode
-  # The last flop of a chain is often a data register without reset, so
-  # scan_out would be unknown after reset in functional mode without the gate.
-  set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
-  set port_box [[lindex $scan_outputs $chain] getBBox]
-  $gate setLocation [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [$gate_master getWidth])}] [$core yMin]
-  $gate setPlacementStatus PLACED
-  [$gate findITerm A] connect $net
-  [$gate findITerm B] connect $test_mode_net
-  set gate_net [odb::dbNet_create $block "scan_out_gated_$chain"]
-  [$gate findITerm Y] connect $gate_net
-  $sink connect $gate_net
+  $sink connect $net
 }
-
-# Connect the supplies of the new gates
-global_connect
 
 # Write the chain order
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
