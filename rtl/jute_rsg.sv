@@ -1,7 +1,7 @@
 // Jute-RSG uplink DMRS generator
 
 module jute_rsg #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   input  logic         clk,
   input  logic         rst_n,
