@@ -39,9 +39,12 @@ Port                    Dir   Width  Edge    Function
 ======================  ====  =====  ======  ===========================================
 
 Both streams follow AXI4-Stream: a word or beat is transferred at a rising
-edge of ``clk`` at which tvalid and tready are both high. Every input is
-captured in a register and every output is driven from a register, so no
-combinational path runs from any input port to any output port.
+edge of ``clk`` at which tvalid and tready are both high. Every functional
+input is captured in a register and every output is driven from a
+register, so no combinational path runs from any input port to any output
+port. The two test inputs act directly: ``test_mode`` holds the SRAM
+enables off, and ``scan_en`` drives the scan enables of the flops and
+clock gates.
 
 ``scan_out`` is held low in the RTL. Scan chains are stitched after
 placement and connect ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``

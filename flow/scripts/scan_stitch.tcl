@@ -45,6 +45,34 @@ foreach key [lsort -integer -index 0 [lsort -integer -index 1 $chain_keys]] {
   lappend strip_chains [lindex $key 1]
 }
 
+# Reserve a flop with a synchronous reset to end each chain
+# scan_out is then known after a functional reset, with no gate between a
+# port and a port. Synthesis names such flops with the $_SDFF suffix, and
+# each chain takes the one nearest its scan_out port.
+set end_flops [dict create]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set port_box [[lindex $scan_outputs $chain] getBBox]
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach member $flops {
+    if {[string match {*$_SDFF*} [[lindex $member 2] getName]]} {
+      set distance [expr {abs([lindex $member 0] - [$port_box xMin]) + abs([lindex $member 1] - [$port_box yMin])}]
+      if {$best < 0 || $distance < $best_distance} {
+        set best $index
+        set best_distance $distance
+      }
+    }
+    incr index
+  }
+  if {$best < 0} {
+    error "scan_stitch: no flop with a synchronous reset is left to end chain $chain"
+  }
+  dict set end_flops $chain [lindex $flops $best]
+  set flops [lreplace $flops $best $best]
+}
+set flop_count [llength $flops]
+
 # Split the flops into strips of equal count, west to east
 # Global placement leaves cells off the rows, so each half strip is walked
 # in bands of one row height.
@@ -78,7 +106,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
       incr row_index
     }
   }
-  dict set chains [lindex $strip_chains $strip] $order
+  set chain [lindex $strip_chains $strip]
+  lappend order [dict get $end_flops $chain]
+  dict set chains $chain $order
 }
 
 # Find the net behind an input port's buffers
@@ -147,25 +177,6 @@ proc scan_port_output_sink {port} {
     $sink disconnect
   }
   return $sink
-}
-
-# End every chain on a flop with a synchronous reset
-# scan_out is then known after a functional reset, with no gate between a
-# port and a port. Synthesis names such flops with the $_SDFF suffix.
-foreach chain [dict keys $chains] {
-  set order [dict get $chains $chain]
-  set last -1
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {[string match {*$_SDFF*} [[lindex $order $index 2] getName]]} {
-      set last $index
-      break
-    }
-  }
-  if {$last < 0} {
-    error "scan_stitch: chain $chain has no flop with a synchronous reset to end on"
-  }
-  set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
-  dict set chains $chain $order
 }
 
 # Connect each chain: scan_in, then QN to SI from flop to flop, then scan_out

@@ -1,0 +1,104 @@
+# Jute-RSG flow targets
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+
+# Settings
+LANES ?= 4
+NUM_CORES ?= 8
+FLOW_VARIANT ?= lanes$(LANES)
+FLOW_WORK := $(PROJECT_DIR)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/jute_rsg/$(FLOW_VARIANT)
+FLOW_STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+OUTLINE_FILE := $(FLOW_WORK)/outline_$(FLOW_VARIANT).mk
+
+# The platform assigns DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 is barred because it has no scan twin; the ICG cells stay usable for the clock gates.
+# Synthesis also leaves out SLVT, so that only timing repair brings it in, where a path needs it.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4_ASAP7_75t_*
+SYNTH_DONT_USE := $(FLOW_DONT_USE) *_ASAP7_75t_SL
+
+# Take the outline from the synthesized area, or from flow/outline.mk once it is frozen
+FROZEN_OUTLINE := $(wildcard $(FLOW_DIR)/outline.mk)
+-include $(or $(FROZEN_OUTLINE),$(OUTLINE_FILE))
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) LANES=$(LANES) ADDER_MAP_FILE= TMPDIR=/tmp DONT_USE_CELLS='$(FLOW_DONT_USE)'
+
+# Stage inputs
+FLOW_SETTINGS = LANES=$(LANES) DONT_USE_CELLS=$(FLOW_DONT_USE) SYNTH_DONT_USE=$(SYNTH_DONT_USE) ADDER_MAP_FILE=
+SYNTH_INPUTS = $(wildcard $(PROJECT_DIR)/rtl/* $(PROJECT_DIR)/design.json $(PROJECT_DIR)/constraints/*) \
+  $(FLOW_DIR)/config.mk
+FLOORPLAN_INPUTS = $(filter-out %/report_place.tcl %/picture.tcl,$(wildcard $(FLOW_DIR)/lib/*.tcl)) \
+  $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
+GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl)
+
+# Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
+# The file is only rewritten when the hash changes, so make reruns a stage on content, not dates.
+# A stage whose result is missing runs in any case.
+# $(1) stage, $(2) input files, $(3) previous stage, $(4) result
+define stage_key
+$(FLOW_STAMPS)/$(1).key: $(if $(3),$(FLOW_STAMPS)/$(3).key) FORCE
+	@mkdir -p $(FLOW_STAMPS)
+	@{ echo '$(FLOW_SETTINGS)'; $(if $(3),cat $(FLOW_STAMPS)/$(3).key;) \
+	  $(if $(strip $(2)),sha256sum $(2);) true; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
+$(FLOW_STAMPS)/$(1).done: $(if $(wildcard $(4)),,FORCE)
+endef
+
+$(eval $(call stage_key,synth,$(SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.odb))
+$(eval $(call stage_key,floorplan,$(FLOORPLAN_INPUTS),synth,$(FLOW_RESULTS)/2_floorplan.odb))
+$(eval $(call stage_key,global_place,$(GLOBAL_PLACE_INPUTS),floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb))
+$(eval $(call stage_key,place,,global_place,$(FLOW_RESULTS)/3_place.odb))
+
+.PHONY: synth floorplan global_place place FORCE
+FORCE:
+
+# Synthesis
+synth: $(FLOW_STAMPS)/synth.done
+$(FLOW_STAMPS)/synth.done: $(FLOW_STAMPS)/synth.key
+	@echo "flow: synthesis, LANES=$(LANES)"
+	$(ORFS) clean_synth
+	$(ORFS) DONT_USE_CELLS='$(SYNTH_DONT_USE)' synth
+	touch $@
+
+# Floorplan: outline, pins, macros, taps and power grid
+floorplan: $(FLOW_STAMPS)/floorplan.done
+$(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth.done
+	@echo "flow: floorplan"
+	$(if $(FROZEN_OUTLINE),,RESULTS_DIR=$(FLOW_RESULTS) OUTLINE_FILE=$(OUTLINE_FILE) \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/floorplan.tcl)
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk floorplan-orfs
+	touch $@
+
+.PHONY: floorplan-orfs
+floorplan-orfs:
+	$(ORFS) DIE_AREA='$(DIE_AREA)' CORE_AREA='$(CORE_AREA)' do-floorplan
+
+# Global placement, with register slicing before it and scan stitching after it
+global_place: $(FLOW_STAMPS)/global_place.done
+$(FLOW_STAMPS)/global_place.done: $(FLOW_STAMPS)/global_place.key $(FLOW_STAMPS)/floorplan.done
+	@echo "flow: global placement"
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+# Repair and detailed placement
+place: $(FLOW_STAMPS)/place.done
+$(FLOW_STAMPS)/place.done: $(FLOW_STAMPS)/place.key $(FLOW_STAMPS)/global_place.done
+	@echo "flow: detailed placement"
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk place_report
+	touch $@
+
+# Timing, congestion and a picture of the placed design
+.PHONY: place_report
+place_report:
+	$(ORFS) vars
+	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/report_place.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/3_place_report.log'
+
+# Leave the default goal to the makefile that includes this one
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)
