@@ -421,3 +421,83 @@ Parameters and naming
 registers of the multiplier lanes and the butterfly have regular names
 (``stage1_*``, ``stage2_*`` and so on, inside ``gen_lane[i].u_lane`` and
 ``u_butterfly``), so that the slicing script finds them by query.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle, wider than tall, with data flowing from west
+to east. Its size follows from the synthesized netlist: the standard-cell
+area, with every flop counted as its scan flop, plus 7,022.4 um2 for the
+ten macros, divided by the starting utilization of 54%. At LANES = 2 the
+first synthesis gave 10,083.6 um2 of cells, so the core is 31,700 um2
+(218.3 x 145.3 um) and the die, with a margin of two rows, is
+219.3 x 146.3 um. The outline is fixed at RTL freeze.
+
+=====================  ==============================================================
+Region                 Contents
+=====================  ==============================================================
+North row              Twiddle stores, then buffer A banks 0 to 3, in facing pairs
+South row              Buffer B banks 0 to 3 in facing pairs, under the A banks
+West band              Packet unit and sequence source, beside the s_axis pins
+Centre band            Engine: address generation, crossbars, butterfly and lanes
+East band              Bin reader, shaper and the m_axis output registers
+=====================  ==============================================================
+
+The macros stand upright, so that their M4 pins keep a vertical edge.
+In each facing pair the left macro is mirrored (MY) so that its pins face
+east, the right one is at R0, and the 10 um channel between them holds
+the bank's address, enable and write registers. The south row is flipped
+(R180 and MX), so that rd_out, at the low end of each macro, faces the
+centre band. Macros sit flush with the core edge, because rows shorter
+than 14 um beside a macro would get no tap cells. A 2 um halo keeps cells
+off the macro pins, and soft blockages cover the channel mouths.
+
+The pipeline registers of the multiplier lanes and the butterfly are
+placed by ``flow/scripts/slice_registers.tcl`` before global placement,
+in bit-ordered columns in the centre band: the butterfly west of the
+lanes, each lane a strip with its stages from west to east and bit 0 at
+the bottom. They are fixed there, and the routed database must keep each
+within 2 um of its scripted site.
+
+Pins are placed by edge: ``clk`` on the south edge 1 um from the
+south-west corner, ``rst_n``, s_axis and the status outputs on the west
+edge, m_axis on the east edge, the scan inputs, ``scan_en`` and
+``test_mode`` on the south edge west of buffer B, and ``scan_out`` on the
+south edge east of it.
+
+Clock
+-----
+
+``clk`` is the only clock. One tree is built from the pin by the tree
+builder, with the clock wires estimated on M5 and BUFx12-class LVT or
+SLVT buffers. The SRAM clock pins are taken off the tree builder's macro
+tree and hung on the register tree. The farthest sinks, the north-east
+registers and bank A3, lie about 365 um (Manhattan) from the pin, so the
+insertion limit of 350 ps binds before the skew limit of 80 ps. Each clock
+gate adds one ICG level of about 30 ps. The project's clock script
+measures insertion and skew at every flop, clock gate and SRAM clock pin,
+at SS and at FF, after every tree build.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, an M5 grid over the M4
+supply pins of each SRAM, and an M8 and M9 mesh. ASAP7 routes M6 and M8
+in the same direction, so M7 straps join the two. Signals use M1 to M7
+only. The parent feeds the mesh at points on its M9 straps, 40 um apart,
+each with a pad-wide feed, and sign-off uses exactly those points as the
+sources. The static IR-drop limit is 2.5% of 0.7 V (17.5 mV) per rail, at
+the workload's power with 3 mW per SRAM.
+
+Timing budgets
+--------------
+
+The period is 889 ps with 27 ps of setup uncertainty. Port budgets count
+from the mean clock arrival at the block's registers, so a west input
+leaves 889 - 27 - 355 = 507 ps inside the block, and an east output leaves
+889 - 27 - 400 = 462 ps for clock-to-output, the output buffer and the
+wire to the pin. The m_axis output registers must therefore sit at the
+east edge and on the mean of the clock tree. Timing is signed off at SS
+(0.63 V, 100 C) for setup and at FF for hold, with 5% derates on cells
+and nets, 10% on the SRAMs (whose Liberty has a typical view only), and
+parasitics extracted from the routed layout.
