@@ -1,6 +1,6 @@
 # Jute-RSG
 
-LANES ?= 4
+LANES ?= 2
 NUM_CORES ?= 8
 SIGNOFF_CORES ?= 8
 PYTHON ?= python3
