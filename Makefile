@@ -67,7 +67,7 @@ scan-shift:
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
 
 # Everything CI runs
-ci: model bench mutants early check-floorplan
+ci: model bench mutants coverage early check-floorplan
 
 # Full sign-off
 signoff:
