@@ -11,7 +11,7 @@ export DESIGN_NICKNAME = jute_rsg
 
 # Sources
 # Take the file list from design.json when it exists, else every file in rtl/.
-LANES ?= 4
+LANES ?= 2
 DESIGN_JSON := $(PROJECT_DIR)/design.json
 ifneq ($(wildcard $(DESIGN_JSON)),)
 export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell jq -r '.files[]' $(DESIGN_JSON)))

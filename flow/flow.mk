@@ -5,7 +5,7 @@ PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
 FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
 
 # Settings
-LANES ?= 4
+LANES ?= 2
 NUM_CORES ?= 8
 FLOW_VARIANT ?= lanes$(LANES)
 FLOW_WORK := $(PROJECT_DIR)/build/flow
@@ -70,7 +70,7 @@ $(FLOW_STAMPS)/floorplan.done: $(FLOW_STAMPS)/floorplan.key $(FLOW_STAMPS)/synth
 	@echo "flow: floorplan"
 	$(if $(FROZEN_OUTLINE),,RESULTS_DIR=$(FLOW_RESULTS) OUTLINE_FILE=$(OUTLINE_FILE) \
 	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/floorplan.tcl)
-	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk floorplan-orfs
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/flow.mk floorplan-orfs LANES=$(LANES) FLOW_VARIANT=$(FLOW_VARIANT)
 	touch $@
 
 .PHONY: floorplan-orfs
