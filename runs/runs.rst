@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) for setup and at the fast corner for hold, with the flow's constraints, scan
+flops, clock gates, 5% derates and 27 ps uncertainty. Before the clock tree, clocks are ideal.
+
+====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
+Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC  Area
+====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
+001   0db21b2  2 to 4  Synthesis            n/a       n/a         n/a       n/a        n/a  See run 001
+002   0db21b2  4       Detailed placement   -357.5    -391.2      -12.1     7 edges    n/a  228.5 x 152.6 um
+003   f06612e  2       Global placement     -233.4    -266.5      n/a       n/a        n/a  219.3 x 146.3 um
+====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
+
+Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
+19 of 20 caught), coverage, synthesis, floorplan, global placement, ``signoff run --early``
+(placement, exceptions, constrained and sdc pass) and the floorplan check (13 of 13, and 4 of
+4 broken inputs caught), in 1,309 s.
