@@ -87,7 +87,7 @@ Findings
      - A radix-5 pair needs two read slots and two write slots, so the
        read-to-write loop is far longer than the 12 cycles first assumed.
      - Costs margin; blocks any wire stage at LANES = 2
-     - The loop is tabulated per radix and LANES value (12 to 14 cycles).
+     - The loop is tabulated per radix and LANES value (13 to 15 cycles).
        No wire stage sits inside it.
      - Schedule model loop count; RTL assertion that no stage's last write
        comes more than 16 cycles after its last read, in every bench run.
@@ -140,9 +140,9 @@ Findings
        pair finishes its products two cycles later than assumed and the
        loop reaches 17 cycles, over the limit of 16.
      - Blocks at LANES = 2
-     - The butterfly now precedes the multiplier lanes, takes two stages,
-       and the stage rounding writes straight into the write-combine
-       register. The loop at LANES = 2 is 14 cycles for radix 5.
+     - The butterfly now precedes the multiplier lanes, and the stage
+       rounding joins its outputs straight into the slot word registers.
+       The loop at LANES = 2 is 15 cycles for radix 5.
      - Schedule model loop count for LANES = 2, 3 and 4; RTL loop
        assertion.
    * - R-3

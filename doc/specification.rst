@@ -302,33 +302,32 @@ Cycle  Work
 =====  ====================================================================
 0      Address and enable registers beside each macro hold slot A
 1      Macro access, bank multiplexer, read register; slot B address held
-2      Slot B read register
-3      Read crossbar into the leg registers of both butterflies
-4, 5   Butterfly of the first butterfly (sums, constant networks, rounding)
-5, 6   Butterfly of the second
+2      Slot A words registered as the operands of both butterflies
+3-5    Butterfly of the first butterfly: operands chosen by radix and
+       pre-adds, constant networks with the first compression, final add
+       and rounding (leg 4 comes from the slot B read register)
+4-6    Butterfly of the second
 6-8    Multiplier lanes, first butterfly (Booth partial products,
        compression, final add and product rounding)
 7-9    Multiplier lanes, second butterfly
-9      Stage shift, rounding and saturation of the first butterfly, into
-       the write-combine register beside the target macro
-10     The same for the second butterfly
-11     Slot A write
-12     Slot B write
+9      Stage shift, rounding and saturation of the first butterfly
+10     The same for the second butterfly, joined into the slot words
+11     Bank requests of slot A from the slot word registers
+12     Slot A write
+13     Slot B write
 =====  ====================================================================
 
-The loop from a pair's last read to its last write is 12 cycles here,
+The loop from a pair's last read to its last write is 13 cycles here,
 counting both. At LANES = 2 a radix-4 pair needs three cycles of the
 lanes and a radix-5 pair four, so the last product finishes later:
 
-=====  ========  ============================  ==================
-Radix  LANES     last write (cycle)            loop from slot B
-=====  ========  ============================  ==================
-2, 3   4 or 2    12                            12
-4      4         12                            12
-5      4         12                            12
-4      2         13                            13
-5      2         14                            14
-=====  ========  ============================  ==================
+=====  ====================  ====================  ====================
+Radix  LANES = 2             LANES = 3             LANES = 4
+=====  ====================  ====================  ====================
+2, 3   13                    13                    13
+4      14                    13                    13
+5      15                    14                    13
+=====  ====================  ====================  ====================
 
 No length reaches the architectural limit of 16 cycles. Products and
 legs that need no product move through delay registers of the same

@@ -40,7 +40,7 @@ def pair_interval(radix, lanes):
 
 
 def last_write(radix, lanes):
-    return 10 + pair_interval(radix, lanes)
+    return 11 + pair_interval(radix, lanes)
 
 
 def loop_length(radix, lanes):

@@ -320,7 +320,7 @@ def test_reset():
 # Schedule
 
 def test_loop_counts():
-    expected = {(2, 4): 12, (3, 4): 12, (4, 4): 12, (5, 4): 12, (2, 2): 12, (3, 2): 12, (4, 2): 13, (5, 2): 14}
+    expected = {(2, 4): 13, (3, 4): 13, (4, 4): 13, (5, 4): 13, (2, 2): 13, (3, 2): 13, (4, 2): 14, (5, 2): 15}
     for (radix, lanes), count in expected.items():
         assert schedule.loop_length(radix, lanes) == count
 

@@ -35,9 +35,15 @@ module bin_reader (
   logic [6:0]      full;
   logic [6:0]      carry;
   logic            final_bin;
-  logic [2:0]      last_digit;
+  logic [6:0]      last_digit;
 
-  assign last_digit = stage_count - 3'd1;
+  // Mark the last stage's digit. The stage count is fixed long before the
+  // output starts, so a register holds the mark.
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 7; index++) begin
+      last_digit[index] <= index == int'(stage_count) - 1;
+    end
+  end
 
   // Bin digits count up from d_0, so position P(k) follows the bin order
   always_comb begin
@@ -65,7 +71,7 @@ module bin_reader (
             part[index] <= 8'd0;
           end else begin
             digit[index] <= digit[index] + 3'd1;
-            if (index == int'(last_digit)) begin
+            if (last_digit[index]) begin
               part[index] <= part[index] + (digit[index][0] ? weight[6] : 8'd0);
             end else begin
               part[index] <= part[index] + weight[index];
@@ -92,7 +98,7 @@ module bin_reader (
     bank_sum = 2'd0;
     row_sum = long_length ? 8'(rank) : 8'd0;
     for (int index = 0; index < 7; index++) begin
-      if (index == int'(last_digit)) begin
+      if (last_digit[index]) begin
         bank_sum = bank_sum + 2'(digit[index] >> 1);
       end else begin
         bank_sum = bank_sum + digit[index][1:0];
@@ -101,7 +107,10 @@ module bin_reader (
     end
     read_bank = bank_sum;
     read_row = row_sum;
-    half = digit[last_digit][0];
+    half = 1'b0;
+    for (int index = 0; index < 7; index++) begin
+      half = half | (last_digit[index] & digit[index][0]);
+    end
   end
 
   // Credits cover the FIFO and the three cycles of read latency

@@ -2,22 +2,21 @@
 
 module butterfly (
   input  logic             clk,
-  input  logic [2:0]       radix,
-  input  logic [4:0][31:0] leg,
-  output logic [4:0][37:0] result
+  input  logic             radix3,
+  input  logic             radix4,
+  input  logic             radix5,
+  input  logic             last_stage,
+  input  logic             load_first,
+  input  logic [1:0]       slot_b_base,
+  input  logic [3:0][63:0] slot_a_word,
+  input  logic [1:0][63:0] slot_b_word,
+  input  logic [3:0][31:0] read_low,
+  output logic [4:0][37:0] stage4_result
 );
 
   localparam int WIDTH = 36;
 
   typedef logic [WIDTH-1:0] row_t;
-
-  logic radix3;
-  logic radix4;
-  logic radix5;
-
-  assign radix3 = radix == 3'd3;
-  assign radix4 = radix == 3'd4;
-  assign radix5 = radix == 3'd5;
 
   // Terms enter the trees with an inverted sign bit and no sign extension.
   // Each tree's offset row restores the sign weights and the +1 of negated terms.
@@ -29,10 +28,12 @@ module butterfly (
     return (negative ? row_t'(1) << shift : row_t'(0)) - (row_t'(1) << (17 + shift));
   endfunction
 
+  // The A offsets also carry the 2^14 rounding bias of both output sums
+  localparam row_t HALF = row_t'(1) << 14;
   localparam row_t A1_OFFSET = offset(15, 0) + offset(14, 1) + offset(1, 1) + offset(4, 0) + offset(7, 1)
-                             + offset(11, 0) + offset(13, 0);
+                             + offset(11, 0) + offset(13, 0) + HALF;
   localparam row_t A2_OFFSET = offset(15, 0) + offset(14, 1) + offset(1, 0) + offset(4, 1) + offset(7, 0)
-                             + offset(11, 1) + offset(13, 1);
+                             + offset(11, 1) + offset(13, 1) + HALF;
   localparam row_t B1_FIVE_OFFSET = offset(2, 1) + offset(6, 1) + offset(9, 0) + offset(11, 1) + offset(15, 0)
                                   + offset(0, 0) + offset(2, 1) + offset(6, 0) + offset(8, 1) + offset(10, 1)
                                   + offset(12, 0) + offset(14, 0);
@@ -47,151 +48,256 @@ module butterfly (
     return {{(WIDTH-18){value[17]}}, value} << shift;
   endfunction
 
-  // Round half to even by 15, the trees already hold the 2^14 bias
-  function automatic logic [18:0] round_sum(input row_t total);
-    logic tie;
-    tie = total[14:0] == 15'd0;
-    return {total[33:16], total[15] & ~tie};
+  // Add the two rows and round half to even by 15; the rows already hold the
+  // 2^14 bias. The upper bits are added for both carries out of the lower 15
+  // bits, which keeps the carry chain short.
+  function automatic logic [18:0] round_sum(input row_t sum, input row_t carry);
+    logic [15:0] low;
+    logic [18:0] high_plain;
+    logic [18:0] high_carried;
+    logic [18:0] high;
+    logic        tie;
+    low = 16'(sum[14:0]) + 16'(carry[14:0]);
+    high_plain = sum[33:15] + carry[33:15];
+    high_carried = sum[33:15] + carry[33:15] + 19'd1;
+    high = low[15] ? high_carried : high_plain;
+    tie = low[14:0] == 15'd0;
+    return {high[18:1], high[0] & ~tie};
   endfunction
 
-  // Per part: 0 = real, 1 = imaginary
-  logic signed [18:0] zero_sum [2];
-  row_t a1_sum [2];
-  row_t a1_carry [2];
-  row_t a2_sum [2];
-  row_t a2_carry [2];
-  row_t b1_sum [2];
-  row_t b1_carry [2];
-  row_t b2_sum [2];
-  row_t b2_carry [2];
+  // Operands of the pre-adds from legs 0 to 3: first left, first right
+  // without leg 4, second left, second right and the centre leg
+  function automatic logic [4:0][15:0] operands(input logic [3:0][15:0] legs);
+    logic [4:0][15:0] picked;
+    picked[0] = (radix5 | radix3) ? legs[1] : legs[0];
+    picked[1] = (radix4 | radix3) ? legs[2] : legs[1];
+    picked[2] = radix5 ? legs[2] : (radix4 ? legs[1] : 16'd0);
+    picked[3] = (radix5 | radix4) ? legs[3] : 16'd0;
+    picked[4] = (radix5 | radix3) ? legs[0] : 16'd0;
+    return picked;
+  endfunction
 
-  for (genvar part = 0; part < 2; part++) begin : gen_part
-    logic signed [15:0] a0;
-    logic signed [15:0] a1;
-    logic signed [15:0] a2;
-    logic signed [15:0] a3;
-    logic signed [15:0] a4;
-    logic signed [15:0] first_left;
+  // Stage 1: operands of both butterflies, per part (0 = real, 1 = imaginary).
+  // Slot A gives legs 0 to 3 of both butterflies, except in the last stage,
+  // where each butterfly has a slot of its own. Leg 4 of the second butterfly
+  // is held from slot B.
+  logic [1:0][4:0][15:0] stage1_operand;
+  logic [1:0][4:0][15:0] stage1_later_operand;
+  logic [1:0][15:0]      stage1_later_leg4;
+  logic                  stage1_radix3;
+  logic                  stage1_radix4;
+  logic                  stage1_radix5;
+
+  // Leg 4 of the first butterfly comes with slot B in its pre-add cycle, so it
+  // is taken from the read register by a one-hot select registered a cycle
+  // ahead, which also covers the held leg 4 and the radices without one.
+  logic [3:0] stage1_right_read;
+  logic       stage1_right_held;
+  logic       stage1_right_kept;
+
+  always_ff @(posedge clk) begin
+    for (int base = 0; base < 4; base++) begin
+      stage1_right_read[base] <= radix5 && load_first && slot_b_base == 2'(base);
+    end
+    stage1_right_held <= radix5 && !load_first;
+    stage1_right_kept <= !radix5;
+  end
+
+  for (genvar part = 0; part < 2; part++) begin : gen_select
+    logic [3:0][15:0] first_legs;
+    logic [3:0][15:0] second_legs;
+    logic [3:0][15:0] slot_b_legs;
+
+    always_comb begin
+      if (last_stage) begin
+        first_legs[0] = slot_a_word[0][16*part +: 16];
+        first_legs[1] = slot_a_word[0][32 + 16*part +: 16];
+        first_legs[2] = slot_a_word[1][16*part +: 16];
+        first_legs[3] = slot_a_word[1][32 + 16*part +: 16];
+      end else begin
+        for (int index = 0; index < 4; index++) begin
+          first_legs[index] = slot_a_word[index][16*part +: 16];
+        end
+      end
+      for (int index = 0; index < 4; index++) begin
+        second_legs[index] = slot_a_word[index][32 + 16*part +: 16];
+      end
+      slot_b_legs[0] = slot_b_word[0][16*part +: 16];
+      slot_b_legs[1] = slot_b_word[0][32 + 16*part +: 16];
+      slot_b_legs[2] = slot_b_word[1][16*part +: 16];
+      slot_b_legs[3] = slot_b_word[1][32 + 16*part +: 16];
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_first) begin
+        stage1_operand[part] <= operands(first_legs);
+        stage1_later_operand[part] <= operands(second_legs);
+      end else if (last_stage) begin
+        stage1_operand[part] <= operands(slot_b_legs);
+      end else begin
+        stage1_operand[part] <= stage1_later_operand[part];
+      end
+      stage1_later_leg4[part] <= slot_b_word[0][32 + 16*part +: 16];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_radix3 <= radix3;
+    stage1_radix4 <= radix4;
+    stage1_radix5 <= radix5;
+  end
+
+  // Stage 2: pre-adds
+  logic signed [17:0] stage2_x1 [2];
+  logic signed [17:0] stage2_y1 [2];
+  logic signed [17:0] stage2_x2 [2];
+  logic signed [17:0] stage2_y2 [2];
+  logic signed [17:0] stage2_t [2];
+  logic signed [16:0] stage2_diff0 [2];
+  logic signed [16:0] stage2_diff1 [2];
+  logic signed [18:0] stage2_zero [2];
+  logic               stage2_radix3;
+  logic               stage2_radix4;
+  logic               stage2_radix5;
+
+  for (genvar part = 0; part < 2; part++) begin : gen_pre_add
     logic signed [15:0] first_right;
-    logic signed [15:0] second_left;
-    logic signed [15:0] second_right;
     logic signed [16:0] sum0;
     logic signed [16:0] diff0;
     logic signed [16:0] sum1;
-    logic signed [16:0] diff1;
     logic signed [17:0] spread;
-    logic signed [17:0] x1;
-    logic signed [17:0] y1;
-    logic signed [17:0] x2;
-    logic signed [17:0] y2;
-    logic signed [17:0] t;
+
+    // Leg 4 is the first right operand of radix 5
+    always_comb begin
+      first_right = ({16{stage1_right_held}} & stage1_later_leg4[part])
+                  | ({16{stage1_right_kept}} & stage1_operand[part][1]);
+      for (int base = 0; base < 4; base++) begin
+        first_right = first_right | ({16{stage1_right_read[base]}} & read_low[base][16*part +: 16]);
+      end
+    end
+
+    // Add the four legs at once rather than chaining the pair sums. Operands
+    // 0, 2, 3 and 4 are first left, second left, second right and centre.
+    assign sum0 = 17'(signed'(stage1_operand[part][0])) + 17'(first_right);
+    assign diff0 = 17'(signed'(stage1_operand[part][0])) - 17'(first_right);
+    assign sum1 = 17'(signed'(stage1_operand[part][2])) + 17'(signed'(stage1_operand[part][3]));
+    assign spread = 18'(signed'(stage1_operand[part][0])) + 18'(first_right) - 18'(signed'(stage1_operand[part][2]))
+                  - 18'(signed'(stage1_operand[part][3]));
+
+    always_ff @(posedge clk) begin
+      stage2_x1[part] <= (stage1_radix5 | stage1_radix3) ? 18'(signed'(stage1_operand[part][4])) : 18'(diff0);
+      stage2_y1[part] <= stage1_radix5 ? 18'(sum1) : (stage1_radix3 ? 18'(sum0) : 18'sd0);
+      stage2_x2[part] <= stage1_radix5 ? 18'(signed'(stage1_operand[part][4])) : spread;
+      stage2_y2[part] <= stage1_radix5 ? 18'(sum0) : 18'sd0;
+      stage2_t[part] <= stage1_radix5 ? spread : 18'sd0;
+      stage2_diff0[part] <= diff0;
+      stage2_diff1[part] <= 17'(signed'(stage1_operand[part][2])) - 17'(signed'(stage1_operand[part][3]));
+      stage2_zero[part] <= 19'(signed'(stage1_operand[part][4])) + 19'(signed'(stage1_operand[part][0]))
+                           + 19'(first_right) + 19'(signed'(stage1_operand[part][2]))
+                           + 19'(signed'(stage1_operand[part][3]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage2_radix3 <= stage1_radix3;
+    stage2_radix4 <= stage1_radix4;
+    stage2_radix5 <= stage1_radix5;
+  end
+
+  // Stage 3: constant networks in carry-save form, indexed by output pair and part
+  row_t tree_a_sum [2][2];
+  row_t tree_a_carry [2][2];
+  row_t tree_b_sum [2][2];
+  row_t tree_b_carry [2][2];
+
+  for (genvar part = 0; part < 2; part++) begin : gen_part
     row_t a1_rows [8];
     row_t a2_rows [8];
     row_t b1_five_rows [13];
     row_t b1_three_rows [7];
     row_t b2_rows [13];
+    row_t a1_sum;
+    row_t a1_carry;
+    row_t a2_sum;
+    row_t a2_carry;
     row_t b1_five_sum;
     row_t b1_five_carry;
     row_t b1_three_sum;
     row_t b1_three_carry;
-
-    assign a0 = leg[0][16*part +: 16];
-    assign a1 = leg[1][16*part +: 16];
-    assign a2 = leg[2][16*part +: 16];
-    assign a3 = leg[3][16*part +: 16];
-    assign a4 = leg[4][16*part +: 16];
-
-    // Select pre-adder legs by radix
-    assign first_left = (radix5 | radix3) ? a1 : a0;
-    assign first_right = radix5 ? a4 : (radix4 ? a2 : (radix3 ? a2 : a1));
-    assign second_left = radix5 ? a2 : (radix4 ? a1 : 16'sd0);
-    assign second_right = (radix5 | radix4) ? a3 : 16'sd0;
-
-    assign sum0 = first_left + first_right;
-    assign diff0 = first_left - first_right;
-    assign sum1 = second_left + second_right;
-    assign diff1 = second_left - second_right;
-    assign spread = sum0 - sum1;
-
-    assign x1 = (radix5 | radix3) ? 18'(a0) : 18'(diff0);
-    assign y1 = radix5 ? 18'(sum1) : (radix3 ? 18'(sum0) : 18'sd0);
-    assign x2 = radix5 ? 18'(a0) : spread;
-    assign y2 = radix5 ? 18'(sum0) : 18'sd0;
-    assign t = radix5 ? spread : 18'sd0;
-
-    always_comb begin
-      zero_sum[part] = 19'((radix5 | radix3) ? a0 : 16'sd0) + 19'(sum0) + 19'(sum1);
-    end
+    row_t b2_sum;
+    row_t b2_carry;
+    row_t b1_sum;
+    row_t b1_carry;
 
     // A1 = 2^15 x1 - 2^14 y1 + 10126 t, constants as signed-digit shifts
-    assign a1_rows[0] = field(x1, 15);
-    assign a1_rows[1] = field(~y1, 14);
-    assign a1_rows[2] = field(~t, 1);
-    assign a1_rows[3] = field(t, 4);
-    assign a1_rows[4] = field(~t, 7);
-    assign a1_rows[5] = field(t, 11);
-    assign a1_rows[6] = field(t, 13);
+    assign a1_rows[0] = field(stage2_x1[part], 15);
+    assign a1_rows[1] = field(~stage2_y1[part], 14);
+    assign a1_rows[2] = field(~stage2_t[part], 1);
+    assign a1_rows[3] = field(stage2_t[part], 4);
+    assign a1_rows[4] = field(~stage2_t[part], 7);
+    assign a1_rows[5] = field(stage2_t[part], 11);
+    assign a1_rows[6] = field(stage2_t[part], 13);
     assign a1_rows[7] = A1_OFFSET;
 
     // A2 = 2^15 x2 - 2^14 y2 - 10126 t
-    assign a2_rows[0] = field(x2, 15);
-    assign a2_rows[1] = field(~y2, 14);
-    assign a2_rows[2] = field(t, 1);
-    assign a2_rows[3] = field(~t, 4);
-    assign a2_rows[4] = field(t, 7);
-    assign a2_rows[5] = field(~t, 11);
-    assign a2_rows[6] = field(~t, 13);
+    assign a2_rows[0] = field(stage2_x2[part], 15);
+    assign a2_rows[1] = field(~stage2_y2[part], 14);
+    assign a2_rows[2] = field(stage2_t[part], 1);
+    assign a2_rows[3] = field(~stage2_t[part], 4);
+    assign a2_rows[4] = field(stage2_t[part], 7);
+    assign a2_rows[5] = field(~stage2_t[part], 11);
+    assign a2_rows[6] = field(~stage2_t[part], 13);
     assign a2_rows[7] = A2_OFFSET;
 
     // B1 = 31164 diff0 + 19261 diff1 for radix 5
-    assign b1_five_rows[0] = field(~18'(diff0), 2);
-    assign b1_five_rows[1] = field(~18'(diff0), 6);
-    assign b1_five_rows[2] = field(18'(diff0), 9);
-    assign b1_five_rows[3] = field(~18'(diff0), 11);
-    assign b1_five_rows[4] = field(18'(diff0), 15);
-    assign b1_five_rows[5] = field(18'(diff1), 0);
-    assign b1_five_rows[6] = field(~18'(diff1), 2);
-    assign b1_five_rows[7] = field(18'(diff1), 6);
-    assign b1_five_rows[8] = field(~18'(diff1), 8);
-    assign b1_five_rows[9] = field(~18'(diff1), 10);
-    assign b1_five_rows[10] = field(18'(diff1), 12);
-    assign b1_five_rows[11] = field(18'(diff1), 14);
+    assign b1_five_rows[0] = field(~18'(stage2_diff0[part]), 2);
+    assign b1_five_rows[1] = field(~18'(stage2_diff0[part]), 6);
+    assign b1_five_rows[2] = field(18'(stage2_diff0[part]), 9);
+    assign b1_five_rows[3] = field(~18'(stage2_diff0[part]), 11);
+    assign b1_five_rows[4] = field(18'(stage2_diff0[part]), 15);
+    assign b1_five_rows[5] = field(18'(stage2_diff1[part]), 0);
+    assign b1_five_rows[6] = field(~18'(stage2_diff1[part]), 2);
+    assign b1_five_rows[7] = field(18'(stage2_diff1[part]), 6);
+    assign b1_five_rows[8] = field(~18'(stage2_diff1[part]), 8);
+    assign b1_five_rows[9] = field(~18'(stage2_diff1[part]), 10);
+    assign b1_five_rows[10] = field(18'(stage2_diff1[part]), 12);
+    assign b1_five_rows[11] = field(18'(stage2_diff1[part]), 14);
     assign b1_five_rows[12] = B1_FIVE_OFFSET;
 
     // B1 = 28378 diff0 for radix 3
-    assign b1_three_rows[0] = field(18'(diff0), 1);
-    assign b1_three_rows[1] = field(~18'(diff0), 3);
-    assign b1_three_rows[2] = field(~18'(diff0), 5);
-    assign b1_three_rows[3] = field(~18'(diff0), 8);
-    assign b1_three_rows[4] = field(~18'(diff0), 12);
-    assign b1_three_rows[5] = field(18'(diff0), 15);
+    assign b1_three_rows[0] = field(18'(stage2_diff0[part]), 1);
+    assign b1_three_rows[1] = field(~18'(stage2_diff0[part]), 3);
+    assign b1_three_rows[2] = field(~18'(stage2_diff0[part]), 5);
+    assign b1_three_rows[3] = field(~18'(stage2_diff0[part]), 8);
+    assign b1_three_rows[4] = field(~18'(stage2_diff0[part]), 12);
+    assign b1_three_rows[5] = field(18'(stage2_diff0[part]), 15);
     assign b1_three_rows[6] = B1_THREE_OFFSET;
 
     // B2 = 19261 diff0 - 31164 diff1
-    assign b2_rows[0] = field(18'(diff0), 0);
-    assign b2_rows[1] = field(~18'(diff0), 2);
-    assign b2_rows[2] = field(18'(diff0), 6);
-    assign b2_rows[3] = field(~18'(diff0), 8);
-    assign b2_rows[4] = field(~18'(diff0), 10);
-    assign b2_rows[5] = field(18'(diff0), 12);
-    assign b2_rows[6] = field(18'(diff0), 14);
-    assign b2_rows[7] = field(18'(diff1), 2);
-    assign b2_rows[8] = field(18'(diff1), 6);
-    assign b2_rows[9] = field(~18'(diff1), 9);
-    assign b2_rows[10] = field(18'(diff1), 11);
-    assign b2_rows[11] = field(~18'(diff1), 15);
+    assign b2_rows[0] = field(18'(stage2_diff0[part]), 0);
+    assign b2_rows[1] = field(~18'(stage2_diff0[part]), 2);
+    assign b2_rows[2] = field(18'(stage2_diff0[part]), 6);
+    assign b2_rows[3] = field(~18'(stage2_diff0[part]), 8);
+    assign b2_rows[4] = field(~18'(stage2_diff0[part]), 10);
+    assign b2_rows[5] = field(18'(stage2_diff0[part]), 12);
+    assign b2_rows[6] = field(18'(stage2_diff0[part]), 14);
+    assign b2_rows[7] = field(18'(stage2_diff1[part]), 2);
+    assign b2_rows[8] = field(18'(stage2_diff1[part]), 6);
+    assign b2_rows[9] = field(~18'(stage2_diff1[part]), 9);
+    assign b2_rows[10] = field(18'(stage2_diff1[part]), 11);
+    assign b2_rows[11] = field(~18'(stage2_diff1[part]), 15);
     assign b2_rows[12] = B2_OFFSET;
 
     carry_save_tree #(.WIDTH(WIDTH), .ROWS(8)) u_a1_tree (
       .rows  ({a1_rows[7], a1_rows[6], a1_rows[5], a1_rows[4], a1_rows[3], a1_rows[2], a1_rows[1], a1_rows[0]}),
-      .sum   (a1_sum[part]),
-      .carry (a1_carry[part])
+      .sum   (a1_sum),
+      .carry (a1_carry)
     );
 
     carry_save_tree #(.WIDTH(WIDTH), .ROWS(8)) u_a2_tree (
       .rows  ({a2_rows[7], a2_rows[6], a2_rows[5], a2_rows[4], a2_rows[3], a2_rows[2], a2_rows[1], a2_rows[0]}),
-      .sum   (a2_sum[part]),
-      .carry (a2_carry[part])
+      .sum   (a2_sum),
+      .carry (a2_carry)
     );
 
     carry_save_tree #(.WIDTH(WIDTH), .ROWS(13)) u_b1_five_tree (
@@ -212,74 +318,86 @@ module butterfly (
     carry_save_tree #(.WIDTH(WIDTH), .ROWS(13)) u_b2_tree (
       .rows  ({b2_rows[12], b2_rows[11], b2_rows[10], b2_rows[9], b2_rows[8], b2_rows[7], b2_rows[6], b2_rows[5],
                b2_rows[4], b2_rows[3], b2_rows[2], b2_rows[1], b2_rows[0]}),
-      .sum   (b2_sum[part]),
-      .carry (b2_carry[part])
+      .sum   (b2_sum),
+      .carry (b2_carry)
     );
 
     // Radix 4 passes the difference of legs 1 and 3 exactly
     always_comb begin
-      if (radix5) begin
-        b1_sum[part] = b1_five_sum;
-        b1_carry[part] = b1_five_carry;
-      end else if (radix3) begin
-        b1_sum[part] = b1_three_sum;
-        b1_carry[part] = b1_three_carry;
-      end else if (radix4) begin
-        b1_sum[part] = extended(18'(diff1), 15);
-        b1_carry[part] = '0;
+      if (stage2_radix5) begin
+        b1_sum = b1_five_sum;
+        b1_carry = b1_five_carry;
+      end else if (stage2_radix3) begin
+        b1_sum = b1_three_sum;
+        b1_carry = b1_three_carry;
+      end else if (stage2_radix4) begin
+        b1_sum = extended(18'(stage2_diff1[part]), 15);
+        b1_carry = '0;
       end else begin
-        b1_sum[part] = '0;
-        b1_carry[part] = '0;
+        b1_sum = '0;
+        b1_carry = '0;
+      end
+    end
+
+    assign tree_a_sum[0][part] = a1_sum;
+    assign tree_a_carry[0][part] = a1_carry;
+    assign tree_a_sum[1][part] = a2_sum;
+    assign tree_a_carry[1][part] = a2_carry;
+    assign tree_b_sum[0][part] = b1_sum;
+    assign tree_b_carry[0][part] = b1_carry;
+    assign tree_b_sum[1][part] = stage2_radix5 ? b2_sum : '0;
+    assign tree_b_carry[1][part] = stage2_radix5 ? b2_carry : '0;
+  end
+
+  // Start A + B and A - B with B crossed between parts: compress A and the
+  // sum row of B, and keep the carry row of B for the next stage. A - B takes
+  // the +2 of its two negated rows in the free low bits of the two carry rows.
+  logic signed [18:0] stage3_zero [2];
+  row_t stage3_add_sum [2][2];
+  row_t stage3_add_carry [2][2];
+  row_t stage3_subtract_sum [2][2];
+  row_t stage3_subtract_carry [2][2];
+  row_t stage3_b_carry [2][2];
+  logic stage3_radix3;
+  logic stage3_radix4;
+
+  for (genvar pair = 0; pair < 2; pair++) begin : gen_start
+    for (genvar part = 0; part < 2; part++) begin : gen_side
+      row_t subtract_carry;
+
+      assign subtract_carry = (((tree_a_sum[pair][part] & tree_a_carry[pair][part])
+                              | (tree_a_sum[pair][part] & ~tree_b_sum[pair][1-part])
+                              | (tree_a_carry[pair][part] & ~tree_b_sum[pair][1-part])) << 1) | row_t'(1);
+
+      always_ff @(posedge clk) begin
+        stage3_add_sum[pair][part] <= tree_a_sum[pair][part] ^ tree_a_carry[pair][part] ^ tree_b_sum[pair][1-part];
+        stage3_add_carry[pair][part] <= ((tree_a_sum[pair][part] & tree_a_carry[pair][part])
+                                       | (tree_a_sum[pair][part] & tree_b_sum[pair][1-part])
+                                       | (tree_a_carry[pair][part] & tree_b_sum[pair][1-part])) << 1;
+        stage3_subtract_sum[pair][part] <= tree_a_sum[pair][part] ^ tree_a_carry[pair][part] ^ ~tree_b_sum[pair][1-part];
+        stage3_subtract_carry[pair][part] <= subtract_carry;
+        stage3_b_carry[pair][part] <= tree_b_carry[pair][part];
       end
     end
   end
 
-  // Stage 1: sums and constant networks in carry-save form
-  logic signed [18:0] stage1_zero_real;
-  logic signed [18:0] stage1_zero_imag;
-  row_t stage1_a1_sum [2];
-  row_t stage1_a1_carry [2];
-  row_t stage1_a2_sum [2];
-  row_t stage1_a2_carry [2];
-  row_t stage1_b1_sum [2];
-  row_t stage1_b1_carry [2];
-  row_t stage1_b2_sum [2];
-  row_t stage1_b2_carry [2];
-  logic stage1_radix3;
-  logic stage1_radix4;
-
   always_ff @(posedge clk) begin
-    stage1_radix3 <= radix3;
-    stage1_radix4 <= radix4;
-    stage1_zero_real <= zero_sum[0];
-    stage1_zero_imag <= zero_sum[1];
-    stage1_a1_sum <= a1_sum;
-    stage1_a1_carry <= a1_carry;
-    stage1_a2_sum <= a2_sum;
-    stage1_a2_carry <= a2_carry;
-    stage1_b1_sum <= b1_sum;
-    stage1_b1_carry <= b1_carry;
     for (int part = 0; part < 2; part++) begin
-      stage1_b2_sum[part] <= radix5 ? b2_sum[part] : '0;
-      stage1_b2_carry[part] <= radix5 ? b2_carry[part] : '0;
+      stage3_zero[part] <= stage2_zero[part];
     end
+    stage3_radix3 <= stage2_radix3;
+    stage3_radix4 <= stage2_radix4;
   end
 
-  // Stage 2: A + B and A - B with B crossed between parts, then round
+  // Stage 4: finish both sums with the carry row of B, then round.
+  // Real: A_re + B_im and A_re - B_im. Imaginary: A_im - B_re and A_im + B_re.
   logic [18:0] plus1 [2];
   logic [18:0] minus1 [2];
   logic [18:0] plus2 [2];
   logic [18:0] minus2 [2];
 
-  localparam row_t HALF = row_t'(1) << 14;
-
-  // Real: A_re + B_im and A_re - B_im. Imaginary: A_im - B_re and A_im + B_re.
   for (genvar pair = 0; pair < 2; pair++) begin : gen_output
     for (genvar part = 0; part < 2; part++) begin : gen_side
-      row_t a_sum;
-      row_t a_carry;
-      row_t b_sum;
-      row_t b_carry;
       row_t add_sum;
       row_t add_carry;
       row_t subtract_sum;
@@ -287,25 +405,20 @@ module butterfly (
       logic [18:0] added;
       logic [18:0] subtracted;
 
-      assign a_sum = (pair == 0) ? stage1_a1_sum[part] : stage1_a2_sum[part];
-      assign a_carry = (pair == 0) ? stage1_a1_carry[part] : stage1_a2_carry[part];
-      assign b_sum = (pair == 0) ? stage1_b1_sum[1-part] : stage1_b2_sum[1-part];
-      assign b_carry = (pair == 0) ? stage1_b1_carry[1-part] : stage1_b2_carry[1-part];
+      always_comb begin
+        add_sum = stage3_add_sum[pair][part] ^ stage3_add_carry[pair][part] ^ stage3_b_carry[pair][1-part];
+        add_carry = ((stage3_add_sum[pair][part] & stage3_add_carry[pair][part])
+                   | (stage3_add_sum[pair][part] & stage3_b_carry[pair][1-part])
+                   | (stage3_add_carry[pair][part] & stage3_b_carry[pair][1-part])) << 1;
+        subtract_sum = stage3_subtract_sum[pair][part] ^ stage3_subtract_carry[pair][part] ^ ~stage3_b_carry[pair][1-part];
+        subtract_carry = ((stage3_subtract_sum[pair][part] & stage3_subtract_carry[pair][part])
+                        | (stage3_subtract_sum[pair][part] & ~stage3_b_carry[pair][1-part])
+                        | (stage3_subtract_carry[pair][part] & ~stage3_b_carry[pair][1-part])) << 1;
+        subtract_carry[0] = 1'b1;
+      end
 
-      carry_save_tree #(.WIDTH(WIDTH), .ROWS(5)) u_add_tree (
-        .rows  ({HALF, b_carry, b_sum, a_carry, a_sum}),
-        .sum   (add_sum),
-        .carry (add_carry)
-      );
-
-      carry_save_tree #(.WIDTH(WIDTH), .ROWS(5)) u_subtract_tree (
-        .rows  ({HALF + row_t'(2), ~b_carry, ~b_sum, a_carry, a_sum}),
-        .sum   (subtract_sum),
-        .carry (subtract_carry)
-      );
-
-      assign added = round_sum(add_sum + add_carry);
-      assign subtracted = round_sum(subtract_sum + subtract_carry);
+      assign added = round_sum(add_sum, add_carry);
+      assign subtracted = round_sum(subtract_sum, subtract_carry);
 
       if (pair == 0) begin : gen_first
         assign plus1[part] = (part == 0) ? added : subtracted;
@@ -317,18 +430,12 @@ module butterfly (
     end
   end
 
-  logic [37:0] stage2_result [5];
-
   always_ff @(posedge clk) begin
-    stage2_result[0] <= {stage1_zero_imag, stage1_zero_real};
-    stage2_result[1] <= {plus1[1], plus1[0]};
-    stage2_result[2] <= stage1_radix3 ? {minus1[1], minus1[0]} : {plus2[1], plus2[0]};
-    stage2_result[3] <= stage1_radix4 ? {minus1[1], minus1[0]} : {minus2[1], minus2[0]};
-    stage2_result[4] <= {minus1[1], minus1[0]};
-  end
-
-  for (genvar index = 0; index < 5; index++) begin : gen_result
-    assign result[index] = stage2_result[index];
+    stage4_result[0] <= {stage3_zero[1], stage3_zero[0]};
+    stage4_result[1] <= {plus1[1], plus1[0]};
+    stage4_result[2] <= stage3_radix3 ? {minus1[1], minus1[0]} : {plus2[1], plus2[0]};
+    stage4_result[3] <= stage3_radix4 ? {minus1[1], minus1[0]} : {minus2[1], minus2[0]};
+    stage4_result[4] <= {minus1[1], minus1[0]};
   end
 
 endmodule

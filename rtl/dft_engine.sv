@@ -58,7 +58,7 @@ module dft_engine #(
 
   // Products of a butterfly pair share one lane cycle per butterfly when they fit
   localparam bit PACKED = LANES < 4;
-  localparam int AGES = 15;
+  localparam int AGES = 16;
 
   typedef enum logic [2:0] {
     ENGINE_IDLE,
@@ -127,20 +127,26 @@ module dft_engine #(
     .long_length    (long_length)
   );
 
+  // Twiddle grid of the pilot, G = M or 2M, and G / 4
   logic        grid_double;
   logic [10:0] quarter;
 
-  assign grid_double = length[1:0] != 2'd0;
-  assign quarter = grid_double ? length >> 1 : length >> 2;
+  always_ff @(posedge clk) begin
+    if (req_valid && req_ready) begin
+      grid_double <= req_length[1:0] != 2'd0;
+      quarter <= (req_length[1:0] != 2'd0) ? req_length >> 1 : req_length >> 2;
+    end
+  end
 
-  // Word digit radices in fill order: d_0 to d_(S-2), then the upper bit of d_(S-1)
+  // Word digit radices in fill order: d_0 to d_(S-2), then the upper bit of d_(S-1).
+  // The plan is complete two cycles before the fill starts, so a register holds them.
   logic [6:0][2:0] fill_radix;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int digit = 0; digit < 6; digit++) begin
-      fill_radix[digit] = (digit < int'(stage_count) - 1) ? radix[digit] : 3'd1;
+      fill_radix[digit] <= (digit < int'(stage_count) - 1) ? radix[digit] : 3'd1;
     end
-    fill_radix[6] = radix[stage_count - 3'd1] >> 1;
+    fill_radix[6] <= radix[stage_count - 3'd1] >> 1;
   end
 
   // Pilot sequence
@@ -228,17 +234,50 @@ module dft_engine #(
   // Stage settings
   logic            last_stage;
   logic [2:0]      interval;
+  logic            interval_two;
+  logic            interval_three;
+  logic            interval_four;
+  logic            stage_radix3;
+  logic            stage_radix4;
+  logic            stage_radix5;
   logic [2:0]      products;
   logic [1:0]      stage_shift;
   logic            write_buffer;
   logic [6:0][2:0] counter_radix;
   logic [7:0]      leg_weight;
   logic [8:0]      set_count;
+  logic [4:1][LANES-1:0] first_direct;
+  logic [4:1][LANES-1:0] second_direct;
 
   function automatic logic [2:0] pair_interval(input logic [2:0] value);
     int needed;
     needed = (2 * (int'(value) - 1) + LANES - 1) / LANES;
     return (needed > 2) ? 3'(needed) : 3'd2;
+  endfunction
+
+  // Lane jobs: valid, second butterfly, leg k - 1
+  function automatic logic [3:0] lane_job(input logic [2:0] count, input int cycle, input int lane);
+    int position;
+    if (!PACKED || int'(count) <= LANES) begin
+      return {cycle < 2 && lane < int'(count), cycle == 1, 2'(lane)};
+    end
+    position = cycle * LANES + lane;
+    if (position < int'(count)) begin
+      return {1'b1, 1'b0, 2'(position)};
+    end else if (position < 2 * int'(count)) begin
+      return {1'b1, 1'b1, 2'(position - int'(count))};
+    end
+    return 4'd0;
+  endfunction
+
+  // Lane cycle and lane of leg k of either butterfly
+  function automatic logic [3:0] job_place(input logic [2:0] count, input logic second, input int leg_index);
+    int position;
+    if (!PACKED || int'(count) <= LANES) begin
+      return {2'(second), 2'(leg_index - 1)};
+    end
+    position = (second ? int'(count) : 0) + leg_index - 1;
+    return {2'(position / LANES), 2'(position % LANES)};
   endfunction
 
   always_ff @(posedge clk) begin
@@ -249,8 +288,14 @@ module dft_engine #(
       remaining = stage_count - 3'd1 - stage;
       last_stage <= final_stage;
       stage_radix <= radix[stage];
+      stage_radix3 <= radix[stage] == 3'd3;
+      stage_radix4 <= radix[stage] == 3'd4;
+      stage_radix5 <= radix[stage] == 3'd5;
       products <= radix[stage] - 3'd1;
       interval <= pair_interval(radix[stage]);
+      interval_two <= pair_interval(radix[stage]) == 3'd2;
+      interval_three <= pair_interval(radix[stage]) == 3'd3;
+      interval_four <= pair_interval(radix[stage]) == 3'd4;
       stage_shift <= shifts[2*stage +: 2];
       write_buffer <= !remaining[0];
       for (int digit = 0; digit < 6; digit++) begin
@@ -263,10 +308,23 @@ module dft_engine #(
       counter_radix[6] <= final_stage ? 3'd1 : radix[stage_count - 3'd1] >> 1;
       leg_weight <= final_stage ? weight[6] : weight[stage];
       set_count <= pair_groups[stage];
+      for (int index = 1; index < 5; index++) begin
+        logic [3:0] first_place;
+        logic [3:0] second_place;
+        first_place = job_place(radix[stage] - 3'd1, 1'b0, index);
+        second_place = job_place(radix[stage] - 3'd1, 1'b1, index);
+        for (int lane = 0; lane < LANES; lane++) begin
+          first_direct[index][lane] <= int'(first_place[3:2]) + 2 == int'(pair_interval(radix[stage]))
+                                       && int'(first_place[1:0]) == lane;
+          second_direct[index][lane] <= int'(second_place[3:2]) + 1 == int'(pair_interval(radix[stage]))
+                                        && int'(second_place[1:0]) == lane;
+        end
+      end
     end
   end
 
   // Sequence fill
+  logic             fill_writing;
   logic [3:0]       fill_enable;
   logic [3:0][7:0]  fill_row;
   logic [3:0][63:0] fill_data;
@@ -286,6 +344,7 @@ module dft_engine #(
     .sequence_data   (seq_data),
     .sequence_count  (seq_count),
     .sequence_last   (seq_last),
+    .writing         (fill_writing),
     .write_enable    (fill_enable),
     .write_row       (fill_row),
     .write_data      (fill_data),
@@ -463,28 +522,37 @@ module dft_engine #(
   assign age_base = {base_line, read_base};
   assign age_second_base = {second_base_line, age_base[1:0]};
 
-  // Events that move with the pair interval I: the legs are loaded at age 4, lanes
+  // Events that move with the pair interval I: the legs are loaded at age 3, lanes
   // run from age 7, the butterflies round at ages 8 + I and 9 + I, and slots A and B
-  // are written at ages 9 + I and 10 + I.
-  logic round_first;
-  logic round_second;
-  logic write_first;
-  logic write_second_slot;
+  // are written at ages 10 + I and 11 + I. Each event is registered from the age
+  // before it, so that no request path starts at the interval.
+  logic [2:0] interval_flags;
+  logic       round_first;
+  logic       write_first;
+  logic       write_second_slot;
 
-  always_comb begin
-    retire = 1'b0;
-    round_first = 1'b0;
-    round_second = 1'b0;
-    write_first = 1'b0;
-    write_second_slot = 1'b0;
+  assign interval_flags = {interval_four, interval_three, interval_two};
+
+  function automatic logic at_interval(input logic [AGES-1:0] line, input int base);
+    logic hit;
+    hit = 1'b0;
     for (int gap = 2; gap <= 4; gap++) begin
-      if (int'(interval) == gap) begin
-        retire = age_valid[2 + gap] && age_last_of_q[2 + gap] && !last_stage;
-        round_first = age_valid[8 + gap];
-        round_second = age_valid[9 + gap];
-        write_first = age_valid[9 + gap];
-        write_second_slot = age_valid[10 + gap] && age_has_second[10 + gap];
-      end
+      hit = hit | (interval_flags[gap - 2] & line[base + gap]);
+    end
+    return hit;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (unit_rst) begin
+      retire <= 1'b0;
+      round_first <= 1'b0;
+      write_first <= 1'b0;
+      write_second_slot <= 1'b0;
+    end else begin
+      retire <= at_interval(age_valid & age_last_of_q, 1) && !last_stage;
+      round_first <= at_interval(age_valid, 7);
+      write_first <= at_interval(age_valid, 9);
+      write_second_slot <= at_interval(age_valid & age_has_second, 10);
     end
   end
 
@@ -532,105 +600,72 @@ module dft_engine #(
     end
   end
 
-  // Rotate slot A words to leg order, then cross to the legs of both butterflies
-  logic [3:0][63:0] slot_word;
-  logic [1:0][63:0] second_word;
-  logic [4:0][31:0] first_leg;
-  logic [4:0][31:0] second_leg;
-  logic [4:0][31:0] leg;
-  logic [4:0][31:0] pair_leg;
-
-  always_ff @(posedge butterfly_clock) begin
-    for (int index = 0; index < 4; index++) begin
-      slot_word[index] <= read_word[2'(index) + age_base[3]];
-    end
-  end
+  // Rotate the slot words to leg order. The butterfly registers its operands
+  // from them, slot A for both butterflies at age 3 and slot B at age 4. Leg 4
+  // of the first butterfly arrives with slot B and is taken straight from the
+  // read register, whose low halves the butterfly picks itself.
+  logic [3:0][63:0] slot_a_word;
+  logic [1:0][63:0] slot_b_word;
 
   always_comb begin
-    for (int index = 0; index < 2; index++) begin
-      second_word[index] = read_word[2'(index) + age_second_base[4]];
+    for (int index = 0; index < 4; index++) begin
+      slot_a_word[index] = read_word[2'(index) + age_base[3]];
     end
-    if (last_stage) begin
-      first_leg[0] = slot_word[0][31:0];
-      first_leg[1] = slot_word[0][63:32];
-      first_leg[2] = slot_word[1][31:0];
-      first_leg[3] = slot_word[1][63:32];
-      first_leg[4] = slot_word[1][63:32];
-      second_leg[0] = second_word[0][31:0];
-      second_leg[1] = second_word[0][63:32];
-      second_leg[2] = second_word[1][31:0];
-      second_leg[3] = second_word[1][63:32];
-      second_leg[4] = second_word[1][63:32];
-    end else begin
-      for (int index = 0; index < 4; index++) begin
-        first_leg[index] = slot_word[index][31:0];
-        second_leg[index] = slot_word[index][63:32];
-      end
-      first_leg[4] = second_word[0][31:0];
-      second_leg[4] = second_word[0][63:32];
+    for (int index = 0; index < 2; index++) begin
+      slot_b_word[index] = read_word[2'(index) + age_second_base[4]];
     end
   end
 
-  always_ff @(posedge butterfly_clock) begin
-    leg <= age_valid[4] ? first_leg : pair_leg;
-    pair_leg <= second_leg;
+  logic [3:0][31:0] read_low;
+
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      read_low[bank] = read_word[bank][31:0];
+    end
   end
 
   // Butterfly
   logic [4:0][37:0] butterfly_result;
 
   butterfly u_butterfly (
-    .clk    (butterfly_clock),
-    .radix  (stage_radix),
-    .leg    (leg),
-    .result (butterfly_result)
+    .clk           (butterfly_clock),
+    .radix3        (stage_radix3),
+    .radix4        (stage_radix4),
+    .radix5        (stage_radix5),
+    .last_stage    (last_stage),
+    .load_first    (age_valid[3]),
+    .slot_b_base   (age_second_base[3]),
+    .slot_a_word   (slot_a_word),
+    .slot_b_word   (slot_b_word),
+    .read_low      (read_low),
+    .stage4_result (butterfly_result)
   );
 
-  // Lane jobs: valid, second butterfly, leg k - 1
-  function automatic logic [3:0] lane_job(input logic [2:0] count, input int cycle, input int lane);
-    int position;
-    if (!PACKED || int'(count) <= LANES) begin
-      return {cycle < 2 && lane < int'(count), cycle == 1, 2'(lane)};
-    end
-    position = cycle * LANES + lane;
-    if (position < int'(count)) begin
-      return {1'b1, 1'b0, 2'(position)};
-    end else if (position < 2 * int'(count)) begin
-      return {1'b1, 1'b1, 2'(position - int'(count))};
-    end
-    return 4'd0;
-  endfunction
-
-  // Lane cycle and lane of leg k of either butterfly
-  function automatic logic [3:0] job_place(input logic [2:0] count, input logic second, input int leg_index);
-    int position;
-    if (!PACKED || int'(count) <= LANES) begin
-      return {2'(second), 2'(leg_index - 1)};
-    end
-    position = (second ? int'(count) : 0) + leg_index - 1;
-    return {2'(position / LANES), 2'(position % LANES)};
-  endfunction
-
-  // Select the pair in its lane cycles
-  logic [1:0] lane_cycle;
+  // Select the pair in its lane cycles, one cycle ahead into registers
+  logic [1:0]            lane_cycle;
+  logic [1:0]            next_lane_cycle;
+  logic [1:0]            next_lane_slot;
+  logic [LANES-1:0][3:0] job;
 
   always_comb begin
-    lane_cycle = '0;
-    lane_slot = '0;
+    next_lane_cycle = '0;
+    next_lane_slot = '0;
     for (int cycle = 0; cycle < 4; cycle++) begin
-      if (cycle < int'(interval) && age_valid[6 + cycle]) begin
-        lane_cycle = 2'(cycle);
-        lane_slot = age_set[6 + cycle];
+      if (cycle < int'(interval) && age_valid[5 + cycle]) begin
+        next_lane_cycle = 2'(cycle);
+        next_lane_slot = age_set[5 + cycle];
       end
     end
   end
 
-  logic [LANES-1:0][3:0] job;
-
-  always_comb begin
+  always_ff @(posedge clk) begin
+    lane_cycle <= next_lane_cycle;
+    lane_slot <= next_lane_slot;
     for (int lane = 0; lane < LANES; lane++) begin
-      job[lane] = lane_job(products, int'(lane_cycle), lane);
-      lane_index[lane] = job[lane][2] ? 3'(products + 3'(job[lane][1:0])) : 3'(job[lane][1:0]);
+      logic [3:0] next_job;
+      next_job = lane_job(products, int'(next_lane_cycle), lane);
+      job[lane] <= next_job;
+      lane_index[lane] <= next_job[2] ? 3'(products + 3'(next_job[1:0])) : 3'(next_job[1:0]);
     end
   end
 
@@ -648,29 +683,33 @@ module dft_engine #(
   end
 
   logic [LANES-1:0][32:0] lane_twiddle;
-  logic [LANES-1:0][3:0]  lane_pick;
+  logic [LANES-1:0][11:0] lane_pick;
   logic [LANES-1:0][41:0] lane_product;
 
   always_ff @(posedge lane_clock) begin
     for (int lane = 0; lane < LANES; lane++) begin
       lane_twiddle[lane] <= {lane_entry[lane][32] || last_stage, lane_entry[lane][31:0]};
-      lane_pick[lane] <= {int'(lane_cycle) == int'(job[lane][2]), job[lane][2:0]};
+      for (int source = 0; source < 3; source++) begin
+        for (int index = 0; index < 4; index++) begin
+          logic live;
+          live = lane_cycle == 2'(job[lane][2]);
+          lane_pick[lane][4*source + index] <= job[lane][1:0] == 2'(index)
+                                               && (live ? source == 2 : int'(job[lane][2]) == source);
+        end
+      end
     end
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : gen_lane
     logic [37:0] operand;
-    logic [2:0]  source_leg;
 
-    assign source_leg = 3'(lane_pick[lane][1:0]) + 3'd1;
-
+    // Pick leg k of the live result, the second butterfly or the first
     always_comb begin
-      if (lane_pick[lane][3]) begin
-        operand = butterfly_result[source_leg];
-      end else if (lane_pick[lane][2]) begin
-        operand = second_output[source_leg];
-      end else begin
-        operand = first_output[source_leg];
+      operand = '0;
+      for (int index = 0; index < 4; index++) begin
+        operand = operand | ({38{lane_pick[lane][index]}} & first_output[index + 1])
+                          | ({38{lane_pick[lane][4 + index]}} & second_output[index + 1])
+                          | ({38{lane_pick[lane][8 + index]}} & butterfly_result[index + 1]);
       end
     end
 
@@ -686,10 +725,38 @@ module dft_engine #(
     );
   end
 
-  // Hold results that finish before their rounding cycle
-  logic [37:0]      zero_delay;
-  logic [4:0][41:0] first_held;
-  logic [4:0][41:0] second_held;
+  // Hold results that finish before their rounding cycle. The capture enables
+  // are registered from the age before.
+  logic [37:0]             zero_delay;
+  logic [4:0][41:0]        first_held;
+  logic [4:0][41:0]        second_held;
+  logic [4:1][LANES-1:0]   first_capture;
+  logic [4:1][LANES-1:0]   second_capture;
+
+  always_ff @(posedge clk) begin
+    if (unit_rst) begin
+      first_capture <= '0;
+      second_capture <= '0;
+    end else begin
+      first_capture <= '0;
+      second_capture <= '0;
+      for (int cycle = 0; cycle < 4; cycle++) begin
+        if (cycle < int'(interval) && age_valid[9 + cycle]) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            logic [3:0] done_job;
+            done_job = lane_job(products, cycle, lane);
+            if (done_job[3]) begin
+              if (done_job[2]) begin
+                second_capture[int'(done_job[1:0]) + 1][lane] <= 1'b1;
+              end else begin
+                first_capture[int'(done_job[1:0]) + 1][lane] <= 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+  end
 
   always_ff @(posedge round_clock) begin
     zero_delay <= butterfly_result[0];
@@ -699,51 +766,65 @@ module dft_engine #(
     if (age_valid[9]) begin
       second_held[0] <= {{2{zero_delay[37]}}, zero_delay[37:19], {2{zero_delay[18]}}, zero_delay[18:0]};
     end
-    for (int cycle = 0; cycle < 4; cycle++) begin
-      if (cycle < int'(interval) && age_valid[10 + cycle]) begin
-        for (int lane = 0; lane < LANES; lane++) begin
-          logic [3:0] done_job;
-          done_job = lane_job(products, cycle, lane);
-          if (done_job[3] && !done_job[2]) begin
-            first_held[int'(done_job[1:0]) + 1] <= lane_product[lane];
-          end
-          if (done_job[3] && done_job[2]) begin
-            second_held[int'(done_job[1:0]) + 1] <= lane_product[lane];
-          end
+    for (int index = 1; index < 5; index++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (first_capture[index][lane]) begin
+          first_held[index] <= lane_product[lane];
+        end
+        if (second_capture[index][lane]) begin
+          second_held[index] <= lane_product[lane];
         end
       end
     end
   end
 
-  // Stage rounding of the first butterfly, then the second
-  logic [4:0][41:0] first_value;
-  logic [4:0][41:0] second_value;
-  logic [4:0][31:0] rounded;
-  logic [4:0][31:0] first_rounded;
+  // Stage rounding of the first butterfly, then the second. A leg whose product
+  // finishes in its rounding cycle is taken from its lane, the rest from the hold.
+  // The picks are registered a cycle ahead, one flop for each leg and source,
+  // because a single rounding select would fan out to every rounding input.
+  logic [4:0]            pick_first_held;
+  logic [4:0]            pick_second_held;
+  logic [4:1][LANES-1:0] pick_lane;
+  logic [4:0][31:0]      rounded;
+  logic [4:0][31:0]      first_rounded;
 
-  always_comb begin
-    first_value[0] = first_held[0];
-    second_value[0] = second_held[0];
-    for (int index = 1; index < 5; index++) begin
-      logic [3:0] first_place;
-      logic [3:0] second_place;
-      first_place = job_place(products, 1'b0, index);
-      second_place = job_place(products, 1'b1, index);
-      first_value[index] = first_held[index];
-      second_value[index] = second_held[index];
-      if (int'(first_place[3:2]) + 2 == int'(interval) && int'(first_place[1:0]) < LANES) begin
-        first_value[index] = lane_product[first_place[1:0]];
-      end
-      if (int'(second_place[3:2]) + 1 == int'(interval) && int'(second_place[1:0]) < LANES) begin
-        second_value[index] = lane_product[second_place[1:0]];
+  always_ff @(posedge clk) begin
+    if (unit_rst) begin
+      pick_first_held <= '0;
+      pick_second_held <= '0;
+      pick_lane <= '0;
+    end else begin
+      logic first_next;
+      first_next = at_interval(age_valid, 7);
+      pick_first_held[0] <= first_next;
+      pick_second_held[0] <= round_first;
+      for (int index = 1; index < 5; index++) begin
+        pick_first_held[index] <= first_next && !(|first_direct[index]);
+        pick_second_held[index] <= round_first && !(|second_direct[index]);
+        for (int lane = 0; lane < LANES; lane++) begin
+          pick_lane[index][lane] <= (first_next && first_direct[index][lane])
+                                    || (round_first && second_direct[index][lane]);
+        end
       end
     end
   end
 
   for (genvar index = 0; index < 5; index++) begin : gen_round
     logic [41:0] value;
+    logic [41:0] held;
 
-    assign value = round_second ? second_value[index] : first_value[index];
+    assign held = ({42{pick_first_held[index]}} & first_held[index]) | ({42{pick_second_held[index]}} & second_held[index]);
+
+    if (index == 0) begin : gen_zero
+      assign value = held;
+    end else begin : gen_product
+      always_comb begin
+        value = held;
+        for (int lane = 0; lane < LANES; lane++) begin
+          value = value | ({42{pick_lane[index][lane]}} & lane_product[lane]);
+        end
+      end
+    end
 
     stage_round u_round_real (
       .value  (value[20:0]),
@@ -758,27 +839,16 @@ module dft_engine #(
     );
   end
 
-  // Write-combine: words of slot A leave now, slot B a cycle later
+  // Write-combine. The words of both slots are registered before their bank
+  // requests, because the bank registers sit beside the macros, at the far end
+  // of a long wire. Every register here loads in every cycle, since each is
+  // read exactly one cycle after it is loaded.
   logic [3:0][63:0] first_words;
+  logic [3:0][63:0] slot_a_words;
   logic [1:0][63:0] second_words;
+  logic [1:0][63:0] slot_b_words;
 
-  always_ff @(posedge round_clock) begin
-    if (round_first) begin
-      first_rounded <= rounded;
-    end
-    if (round_second) begin
-      if (last_stage) begin
-        second_words[0] <= {rounded[1], rounded[0]};
-        second_words[1] <= {rounded[3], rounded[2]};
-      end else begin
-        second_words[0] <= {rounded[4], first_rounded[4]};
-        second_words[1] <= {rounded[4], first_rounded[4]};
-      end
-    end
-  end
-
-  // The second butterfly's rounding drives the slot A write request in the same
-  // cycle, which keeps the read-to-write loop at 12 cycles.
+  // Join the roundings of both butterflies into the words of slot A
   always_comb begin
     if (last_stage) begin
       first_words[0] = {first_rounded[1], first_rounded[0]};
@@ -792,13 +862,26 @@ module dft_engine #(
     end
   end
 
+  always_ff @(posedge round_clock) begin
+    first_rounded <= rounded;
+    slot_a_words <= first_words;
+    if (last_stage) begin
+      second_words[0] <= {rounded[1], rounded[0]};
+      second_words[1] <= {rounded[3], rounded[2]};
+    end else begin
+      second_words[0] <= {rounded[4], first_rounded[4]};
+      second_words[1] <= {rounded[4], first_rounded[4]};
+    end
+    slot_b_words <= second_words;
+  end
+
   logic [3:0][63:0] stage_data;
 
   always_comb begin
     for (int bank = 0; bank < 4; bank++) begin
       logic [1:0] word_index;
       word_index = 2'(bank) - write_base;
-      stage_data[bank] = write_second_slot ? second_words[word_index[0]] : first_words[word_index];
+      stage_data[bank] = write_second_slot ? slot_b_words[word_index[0]] : slot_a_words[word_index];
     end
   end
 
@@ -835,7 +918,7 @@ module dft_engine #(
   );
 
   assign tw_rd_en = fetch_enable || cos_enable;
-  assign tw_rd_grid = cos_enable ? cos_grid : fetch_grid;
+  assign tw_rd_grid = (state == ENGINE_OUTPUT) ? cos_grid : fetch_grid;
   assign tw_rd_quarter = quarter;
   assign tw_rd_store = store;
 
@@ -848,7 +931,7 @@ module dft_engine #(
   logic       stage_reading;
   logic       stage_writing;
 
-  assign fill_active = state == ENGINE_FILL;
+  assign fill_active = fill_writing;
   assign stage_reading = issue || take_second;
   assign stage_writing = write_take;
 

@@ -32,15 +32,15 @@ module multiplier_lane (
 
   row_t real_rows [ROWS];
   row_t imag_rows [ROWS];
-  row_t real_level [4];
-  row_t imag_level [4];
+  row_t real_level [6];
+  row_t imag_level [6];
   row_t real_pair [2];
   row_t imag_pair [2];
   row_t real_total;
   row_t imag_total;
 
-  row_t stage1_real_row [4];
-  row_t stage1_imag_row [4];
+  row_t stage1_real_row [6];
+  row_t stage1_imag_row [6];
   row_t stage2_real_sum;
   row_t stage2_real_carry;
   row_t stage2_imag_sum;
@@ -139,11 +139,10 @@ module multiplier_lane (
     imag_rows[16][14] = ~(cos_negative[7] ^ minus_sin_negative[7]);
   end
 
-  // Compress 17 rows to 4
+  // Compress 17 rows to 6
   always_comb begin
     row_t level1 [12];
     row_t level2 [8];
-    row_t level3 [6];
     for (int group = 0; group < 5; group++) begin
       level1[2*group] = carry_save_sum(real_rows[3*group], real_rows[3*group+1], real_rows[3*group+2]);
       level1[2*group+1] = carry_save_carry(real_rows[3*group], real_rows[3*group+1], real_rows[3*group+2]);
@@ -154,22 +153,17 @@ module multiplier_lane (
       level2[2*group] = carry_save_sum(level1[3*group], level1[3*group+1], level1[3*group+2]);
       level2[2*group+1] = carry_save_carry(level1[3*group], level1[3*group+1], level1[3*group+2]);
     end
+    real_level[4] = level2[6];
+    real_level[5] = level2[7];
     for (int group = 0; group < 2; group++) begin
-      level3[2*group] = carry_save_sum(level2[3*group], level2[3*group+1], level2[3*group+2]);
-      level3[2*group+1] = carry_save_carry(level2[3*group], level2[3*group+1], level2[3*group+2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    for (int group = 0; group < 2; group++) begin
-      real_level[2*group] = carry_save_sum(level3[3*group], level3[3*group+1], level3[3*group+2]);
-      real_level[2*group+1] = carry_save_carry(level3[3*group], level3[3*group+1], level3[3*group+2]);
+      real_level[2*group] = carry_save_sum(level2[3*group], level2[3*group+1], level2[3*group+2]);
+      real_level[2*group+1] = carry_save_carry(level2[3*group], level2[3*group+1], level2[3*group+2]);
     end
   end
 
   always_comb begin
     row_t level1 [12];
     row_t level2 [8];
-    row_t level3 [6];
     for (int group = 0; group < 5; group++) begin
       level1[2*group] = carry_save_sum(imag_rows[3*group], imag_rows[3*group+1], imag_rows[3*group+2]);
       level1[2*group+1] = carry_save_carry(imag_rows[3*group], imag_rows[3*group+1], imag_rows[3*group+2]);
@@ -180,37 +174,43 @@ module multiplier_lane (
       level2[2*group] = carry_save_sum(level1[3*group], level1[3*group+1], level1[3*group+2]);
       level2[2*group+1] = carry_save_carry(level1[3*group], level1[3*group+1], level1[3*group+2]);
     end
+    imag_level[4] = level2[6];
+    imag_level[5] = level2[7];
     for (int group = 0; group < 2; group++) begin
-      level3[2*group] = carry_save_sum(level2[3*group], level2[3*group+1], level2[3*group+2]);
-      level3[2*group+1] = carry_save_carry(level2[3*group], level2[3*group+1], level2[3*group+2]);
-    end
-    level3[4] = level2[6];
-    level3[5] = level2[7];
-    for (int group = 0; group < 2; group++) begin
-      imag_level[2*group] = carry_save_sum(level3[3*group], level3[3*group+1], level3[3*group+2]);
-      imag_level[2*group+1] = carry_save_carry(level3[3*group], level3[3*group+1], level3[3*group+2]);
+      imag_level[2*group] = carry_save_sum(level2[3*group], level2[3*group+1], level2[3*group+2]);
+      imag_level[2*group+1] = carry_save_carry(level2[3*group], level2[3*group+1], level2[3*group+2]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int row = 0; row < 4; row++) begin
+    for (int row = 0; row < 6; row++) begin
       stage1_real_row[row] <= real_level[row];
       stage1_imag_row[row] <= imag_level[row];
     end
   end
 
-  // Compress 4 rows to 2
+  // Compress 6 rows to 2
   always_comb begin
-    row_t real_partial [2];
-    row_t imag_partial [2];
-    real_partial[0] = carry_save_sum(stage1_real_row[0], stage1_real_row[1], stage1_real_row[2]);
-    real_partial[1] = carry_save_carry(stage1_real_row[0], stage1_real_row[1], stage1_real_row[2]);
-    real_pair[0] = carry_save_sum(real_partial[0], real_partial[1], stage1_real_row[3]);
-    real_pair[1] = carry_save_carry(real_partial[0], real_partial[1], stage1_real_row[3]);
-    imag_partial[0] = carry_save_sum(stage1_imag_row[0], stage1_imag_row[1], stage1_imag_row[2]);
-    imag_partial[1] = carry_save_carry(stage1_imag_row[0], stage1_imag_row[1], stage1_imag_row[2]);
-    imag_pair[0] = carry_save_sum(imag_partial[0], imag_partial[1], stage1_imag_row[3]);
-    imag_pair[1] = carry_save_carry(imag_partial[0], imag_partial[1], stage1_imag_row[3]);
+    row_t real_four [4];
+    row_t imag_four [4];
+    row_t real_three [3];
+    row_t imag_three [3];
+    for (int group = 0; group < 2; group++) begin
+      real_four[2*group] = carry_save_sum(stage1_real_row[3*group], stage1_real_row[3*group+1], stage1_real_row[3*group+2]);
+      real_four[2*group+1] = carry_save_carry(stage1_real_row[3*group], stage1_real_row[3*group+1], stage1_real_row[3*group+2]);
+      imag_four[2*group] = carry_save_sum(stage1_imag_row[3*group], stage1_imag_row[3*group+1], stage1_imag_row[3*group+2]);
+      imag_four[2*group+1] = carry_save_carry(stage1_imag_row[3*group], stage1_imag_row[3*group+1], stage1_imag_row[3*group+2]);
+    end
+    real_three[0] = carry_save_sum(real_four[0], real_four[1], real_four[2]);
+    real_three[1] = carry_save_carry(real_four[0], real_four[1], real_four[2]);
+    real_three[2] = real_four[3];
+    imag_three[0] = carry_save_sum(imag_four[0], imag_four[1], imag_four[2]);
+    imag_three[1] = carry_save_carry(imag_four[0], imag_four[1], imag_four[2]);
+    imag_three[2] = imag_four[3];
+    real_pair[0] = carry_save_sum(real_three[0], real_three[1], real_three[2]);
+    real_pair[1] = carry_save_carry(real_three[0], real_three[1], real_three[2]);
+    imag_pair[0] = carry_save_sum(imag_three[0], imag_three[1], imag_three[2]);
+    imag_pair[1] = carry_save_carry(imag_three[0], imag_three[1], imag_three[2]);
   end
 
   always_ff @(posedge clk) begin

@@ -55,12 +55,35 @@ module pair_address (
     .final_word     (final_word)
   );
 
+  // Copy the stage settings at the start, so that the slot logic reads local flops
+  logic            final_stage;
+  logic            five_legs;
+  logic            three_from_leg;
+  logic            five_from_leg;
+  logic [2:0]      slot_a_legs;
+  logic [4:0][7:0] leg_offset;
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      final_stage <= last_stage;
+      five_legs <= !last_stage && stage_radix == 3'd5;
+      three_from_leg <= !last_stage && stage == 3'd0;
+      five_from_leg <= !last_stage && stage == 3'd4;
+      if (last_stage) begin
+        slot_a_legs <= stage_radix >> 1;
+      end else begin
+        slot_a_legs <= (stage_radix > 3'd4) ? 3'd4 : stage_radix;
+      end
+      for (int leg = 0; leg < 5; leg++) begin
+        leg_offset[leg] <= 8'(leg * leg_weight);
+      end
+    end
+  end
+
   // Step through slots: a radix-5 pair has slot B on the same word digits, and the
   // last stage takes one butterfly per slot
-  logic five_legs;
   logic leaves_word;
 
-  assign five_legs = !last_stage && stage_radix == 3'd5;
   assign load = running && !exhausted && (!slot_valid || take);
   assign leaves_word = !five_legs || second_next;
   assign advance = load && leaves_word;
@@ -79,7 +102,7 @@ module pair_address (
     end else begin
       if (load) begin
         slot_valid <= 1'b1;
-        if (five_legs || last_stage) begin
+        if (five_legs || final_stage) begin
           second_next <= !second_next;
         end
         if (leaves_word && final_word) begin
@@ -98,8 +121,8 @@ module pair_address (
     logic [2:0] three_digit;
     logic [2:0] five_digit;
 
-    assign three_digit = (!last_stage && stage == 3'd0) ? 3'(leg) : digit[0];
-    assign five_digit = (!last_stage && stage == 3'd4) ? 3'(leg) : digit[4];
+    assign three_digit = three_from_leg ? 3'(leg) : digit[0];
+    assign five_digit = five_from_leg ? 3'(leg) : digit[4];
 
     pair_rank u_rank (
       .three_digit (three_digit),
@@ -113,7 +136,7 @@ module pair_address (
 
   always_comb begin
     for (int leg = 0; leg < 5; leg++) begin
-      leg_row[leg] = row + 8'(leg * leg_weight) + (long_length ? 8'(rank[leg]) : 8'd0);
+      leg_row[leg] = row + leg_offset[leg] + (long_length ? 8'(rank[leg]) : 8'd0);
     end
   end
 
@@ -123,20 +146,12 @@ module pair_address (
 
   assign slot_b = second_next;
 
-  always_comb begin
-    if (last_stage) begin
-      leg_count = stage_radix >> 1;
-    end else if (slot_b) begin
-      leg_count = 3'd1;
-    end else begin
-      leg_count = (stage_radix > 3'd4) ? 3'd4 : stage_radix;
-    end
-  end
+  assign leg_count = (slot_b && !final_stage) ? 3'd1 : slot_a_legs;
 
   always_ff @(posedge clk) begin
     if (load) begin
       slot_second <= slot_b;
-      slot_has_second <= five_legs || (last_stage && !final_word);
+      slot_has_second <= five_legs || (final_stage && !final_word);
       slot_first_of_q <= inner_first;
       slot_last_of_q <= inner_last;
       slot_final <= leaves_word && final_word;
@@ -144,7 +159,7 @@ module pair_address (
       for (int target = 0; target < 4; target++) begin
         logic [1:0] leg;
         leg = 2'(target) - bank;
-        if (!last_stage && slot_b) begin
+        if (!final_stage && slot_b) begin
           slot_enable[target] <= leg == 2'd0;
           slot_row[target] <= leg_row[4];
         end else begin

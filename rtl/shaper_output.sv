@@ -42,8 +42,8 @@ module shaper_output (
   logic signed [15:0] c0_1;
   logic signed [15:0] c1_1;
 
-  logic signed [23:0] gain_high2;
-  logic signed [23:0] gain_low2;
+  logic [31:0]        gain_sum2;
+  logic [31:0]        gain_carry2;
   logic signed [15:0] real2;
   logic signed [15:0] imag2;
   logic signed [15:0] c0_2;
@@ -60,10 +60,10 @@ module shaper_output (
   logic signed [15:0] real4;
   logic signed [15:0] imag4;
 
-  logic signed [23:0] real_high5;
-  logic signed [23:0] real_low5;
-  logic signed [23:0] imag_high5;
-  logic signed [23:0] imag_low5;
+  logic [31:0]        real_sum5;
+  logic [31:0]        real_carry5;
+  logic [31:0]        imag_sum5;
+  logic [31:0]        imag_carry5;
 
   logic signed [31:0] real_product6;
   logic signed [31:0] imag_product6;
@@ -117,6 +117,26 @@ module shaper_output (
     scale = sat16(19'(floor) + 19'(up));
   endfunction
 
+  // Rows of a 16 x 16 signed product without sign extension (Baugh-Wooley):
+  // the partial products that carry one sign bit are inverted, and the last
+  // row holds the constant that corrects for the inversions, 2^31 + 2^16.
+  function automatic logic [16:0][31:0] product_rows(input logic [15:0] x, input logic [15:0] y);
+    logic [16:0][31:0] rows;
+    rows = '0;
+    for (int row = 0; row < 15; row++) begin
+      for (int column = 0; column < 15; column++) begin
+        rows[row][row + column] = x[column] & y[row];
+      end
+      rows[row][15 + row] = ~(x[15] & y[row]);
+    end
+    for (int column = 0; column < 15; column++) begin
+      rows[15][15 + column] = ~(x[column] & y[15]);
+    end
+    rows[15][30] = x[15] & y[15];
+    rows[16] = (32'd1 << 31) | (32'd1 << 16);
+    return rows;
+  endfunction
+
   // Stall every stage together while a finished beat waits
   assign advance = !beat_valid || !skid_valid;
   assign busy = bin_valid || (|valid) || beat_valid;
@@ -152,17 +172,29 @@ module shaper_output (
     c1_1 <= bin_c1;
   end
 
-  // Form the partial products of c1 x cos
+  // Multiply c1 by the cosine in carry-save form, then add
+  logic [16:0][31:0] gain_rows;
+  logic [31:0]       gain_tree_sum;
+  logic [31:0]       gain_tree_carry;
+
+  assign gain_rows = product_rows(c1_1, cos1);
+
+  carry_save_tree #(.WIDTH(32), .ROWS(17)) u_gain_tree (
+    .rows  (gain_rows),
+    .sum   (gain_tree_sum),
+    .carry (gain_tree_carry)
+  );
+
   always_ff @(posedge gclk) begin
-    gain_high2 <= c1_1 * signed'(cos1[15:8]);
-    gain_low2 <= c1_1 * signed'({1'b0, cos1[7:0]});
+    gain_sum2 <= gain_tree_sum;
+    gain_carry2 <= gain_tree_carry;
     real2 <= real1;
     imag2 <= imag1;
     c0_2 <= c0_1;
   end
 
   always_ff @(posedge gclk) begin
-    gain_product3 <= (32'(gain_high2) <<< 8) + 32'(gain_low2);
+    gain_product3 <= gain_sum2 + gain_carry2;
     real3 <= real2;
     imag3 <= imag2;
     c0_3 <= c0_2;
@@ -179,17 +211,39 @@ module shaper_output (
     imag4 <= imag3;
   end
 
-  // Multiply the sample by the gain
+  // Multiply the sample by the gain in carry-save form, then add
+  logic [16:0][31:0] real_rows;
+  logic [16:0][31:0] imag_rows;
+  logic [31:0]       real_tree_sum;
+  logic [31:0]       real_tree_carry;
+  logic [31:0]       imag_tree_sum;
+  logic [31:0]       imag_tree_carry;
+
+  assign real_rows = product_rows(real4, gain4);
+  assign imag_rows = product_rows(imag4, gain4);
+
+  carry_save_tree #(.WIDTH(32), .ROWS(17)) u_real_tree (
+    .rows  (real_rows),
+    .sum   (real_tree_sum),
+    .carry (real_tree_carry)
+  );
+
+  carry_save_tree #(.WIDTH(32), .ROWS(17)) u_imag_tree (
+    .rows  (imag_rows),
+    .sum   (imag_tree_sum),
+    .carry (imag_tree_carry)
+  );
+
   always_ff @(posedge gclk) begin
-    real_high5 <= real4 * signed'(gain4[15:8]);
-    real_low5 <= real4 * signed'({1'b0, gain4[7:0]});
-    imag_high5 <= imag4 * signed'(gain4[15:8]);
-    imag_low5 <= imag4 * signed'({1'b0, gain4[7:0]});
+    real_sum5 <= real_tree_sum;
+    real_carry5 <= real_tree_carry;
+    imag_sum5 <= imag_tree_sum;
+    imag_carry5 <= imag_tree_carry;
   end
 
   always_ff @(posedge gclk) begin
-    real_product6 <= (32'(real_high5) <<< 8) + 32'(real_low5);
-    imag_product6 <= (32'(imag_high5) <<< 8) + 32'(imag_low5);
+    real_product6 <= real_sum5 + real_carry5;
+    imag_product6 <= imag_sum5 + imag_carry5;
   end
 
   always_ff @(posedge gclk) begin

@@ -22,6 +22,7 @@ module twiddle_unfold (
   logic signed [13:0] minus_three;
   logic [1:0]         quadrant;
   logic [9:0]         offset;
+  logic [12:0]        three_quarters;
 
   logic               stage1_valid;
   logic               stage1_store;
@@ -45,10 +46,15 @@ module twiddle_unfold (
   logic [15:0]        octant_cos;
   logic [15:0]        octant_sin;
 
-  // Find the quadrant against the multiples of G/4
+  // Find the quadrant against the multiples of G/4. G/4 is fixed for a pilot
+  // long before its first read, so 3G/4 is kept in a register.
+  always_ff @(posedge clk) begin
+    three_quarters <= 13'(rd_quarter) + 13'({rd_quarter, 1'b0});
+  end
+
   assign minus_one = 14'(rd_grid) - 14'(rd_quarter);
   assign minus_two = 14'(rd_grid) - 14'({rd_quarter, 1'b0});
-  assign minus_three = 14'(rd_grid) - 14'(rd_quarter) - 14'({rd_quarter, 1'b0});
+  assign minus_three = 14'(rd_grid) - 14'(three_quarters);
 
   always_comb begin
     if (!minus_three[13]) begin

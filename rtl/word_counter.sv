@@ -1,7 +1,8 @@
 // Mixed-radix word counter with bank and row
 
 module word_counter #(
-  parameter int STEP = 1
+  parameter int STEP = 1,
+  parameter int START_WORD = 0
 ) (
   input  logic            clk,
   input  logic            unit_rst,
@@ -86,6 +87,7 @@ module word_counter #(
   count_t current;
   count_t once;
   count_t twice;
+  count_t start;
 
   assign current.digit = digit;
   assign current.part = part;
@@ -97,10 +99,20 @@ module word_counter #(
     assign twice = once;
   end
 
+  // Clear to word 0 or word 1
+  if (START_WORD == 1) begin : gen_second_word
+    assign start = increment(count_t'(0));
+  end else begin : gen_first_word
+    assign start = count_t'(0);
+  end
+
   always_ff @(posedge clk) begin
-    if (unit_rst || clear) begin
+    if (unit_rst) begin
       digit <= '0;
       part <= '0;
+    end else if (clear) begin
+      digit <= start.digit;
+      part <= start.part;
     end else if (advance) begin
       digit <= twice.digit;
       part <= twice.part;
