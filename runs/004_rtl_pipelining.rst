@@ -5,6 +5,12 @@ Run 002 showed that the failing paths were all inside the RTL. This round change
 and measured each candidate in the flow at the floorplan (ideal wires) and at detailed
 placement, at LANES = 2 (flow variants timing2base to timing2j) and LANES = 4 (timing4j).
 
+.. image:: 004_placed_lanes2.png
+   :width: 480
+
+The placed design at LANES = 2 (timing2j): north row with the twiddle stores and buffer A,
+south row with buffer B, the sliced lane and butterfly columns in the centre band.
+
 Fix
 ---
 
