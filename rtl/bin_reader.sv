@@ -37,11 +37,15 @@ module bin_reader (
   logic            final_bin;
   logic [6:0]      last_digit;
 
-  // Mark the last stage's digit. The stage count is fixed long before the
-  // output starts, so a register holds the mark.
+  // Mark the last stage's digit and keep a local copy of each digit's weight.
+  // The stage count and weights are fixed long before the output starts, so
+  // registers hold them beside the counter, away from the planner's long wires.
+  logic [6:0][7:0] step;
+
   always_ff @(posedge clk) begin
     for (int index = 0; index < 7; index++) begin
       last_digit[index] <= index == int'(stage_count) - 1;
+      step[index] <= (index == int'(stage_count) - 1) ? weight[6] : weight[index];
     end
   end
 
@@ -71,10 +75,10 @@ module bin_reader (
             part[index] <= 8'd0;
           end else begin
             digit[index] <= digit[index] + 3'd1;
-            if (last_digit[index]) begin
-              part[index] <= part[index] + (digit[index][0] ? weight[6] : 8'd0);
+            if (last_digit[index] && !digit[index][0]) begin
+              part[index] <= part[index];
             end else begin
-              part[index] <= part[index] + weight[index];
+              part[index] <= part[index] + step[index];
             end
           end
         end

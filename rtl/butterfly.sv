@@ -155,7 +155,8 @@ module butterfly (
   logic signed [17:0] stage2_t [2];
   logic signed [16:0] stage2_diff0 [2];
   logic signed [16:0] stage2_diff1 [2];
-  logic signed [18:0] stage2_zero [2];
+  logic signed [18:0] stage2_zero_partial [2];
+  logic signed [15:0] stage2_zero_right [2];
   logic               stage2_radix3;
   logic               stage2_radix4;
   logic               stage2_radix5;
@@ -166,6 +167,10 @@ module butterfly (
     logic signed [16:0] diff0;
     logic signed [16:0] sum1;
     logic signed [17:0] spread;
+    logic [17:0]        early_sum;
+    logic [17:0]        early_carry;
+    logic [17:0]        late_sum;
+    logic [17:0]        late_carry;
 
     // Leg 4 is the first right operand of radix 5
     always_comb begin
@@ -176,13 +181,33 @@ module butterfly (
       end
     end
 
-    // Add the four legs at once rather than chaining the pair sums. Operands
-    // 0, 2, 3 and 4 are first left, second left, second right and centre.
+    // Pair sums. Operands 0, 2, 3 and 4 are first left, second left, second
+    // right and centre.
     assign sum0 = 17'(signed'(stage1_operand[part][0])) + 17'(first_right);
     assign diff0 = 17'(signed'(stage1_operand[part][0])) - 17'(first_right);
     assign sum1 = 17'(signed'(stage1_operand[part][2])) + 17'(signed'(stage1_operand[part][3]));
-    assign spread = 18'(signed'(stage1_operand[part][0])) + 18'(first_right) - 18'(signed'(stage1_operand[part][2]))
-                  - 18'(signed'(stage1_operand[part][3]));
+
+    // Compress the three register operands of the spread while leg 4 is still
+    // in its select, then add leg 4 in one more carry-save row. The two
+    // negated operands take their +1 in the free low bits of the carry rows.
+    always_comb begin
+      logic [17:0] left;
+      logic [17:0] second_left;
+      logic [17:0] second_right;
+      logic [17:0] right;
+      left = 18'(signed'(stage1_operand[part][0]));
+      second_left = ~18'(signed'(stage1_operand[part][2]));
+      second_right = ~18'(signed'(stage1_operand[part][3]));
+      right = 18'(first_right);
+      early_sum = left ^ second_left ^ second_right;
+      early_carry = {(left[16:0] & second_left[16:0]) | (left[16:0] & second_right[16:0])
+                     | (second_left[16:0] & second_right[16:0]), 1'b1};
+      late_sum = early_sum ^ early_carry ^ right;
+      late_carry = {(early_sum[16:0] & early_carry[16:0]) | (early_sum[16:0] & right[16:0])
+                    | (early_carry[16:0] & right[16:0]), 1'b1};
+    end
+
+    assign spread = signed'(late_sum + late_carry);
 
     always_ff @(posedge clk) begin
       stage2_x1[part] <= (stage1_radix5 | stage1_radix3) ? 18'(signed'(stage1_operand[part][4])) : 18'(diff0);
@@ -192,9 +217,11 @@ module butterfly (
       stage2_t[part] <= stage1_radix5 ? spread : 18'sd0;
       stage2_diff0[part] <= diff0;
       stage2_diff1[part] <= 17'(signed'(stage1_operand[part][2])) - 17'(signed'(stage1_operand[part][3]));
-      stage2_zero[part] <= 19'(signed'(stage1_operand[part][4])) + 19'(signed'(stage1_operand[part][0]))
-                           + 19'(first_right) + 19'(signed'(stage1_operand[part][2]))
-                           + 19'(signed'(stage1_operand[part][3]));
+      // Leave leg 4 out of the zero output here and add it in stage 3, which
+      // only carries that output.
+      stage2_zero_partial[part] <= 19'(signed'(stage1_operand[part][4])) + 19'(signed'(stage1_operand[part][0]))
+                                   + 19'(signed'(stage1_operand[part][2])) + 19'(signed'(stage1_operand[part][3]));
+      stage2_zero_right[part] <= first_right;
     end
   end
 
@@ -383,7 +410,7 @@ module butterfly (
 
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
-      stage3_zero[part] <= stage2_zero[part];
+      stage3_zero[part] <= stage2_zero_partial[part] + 19'(stage2_zero_right[part]);
     end
     stage3_radix3 <= stage2_radix3;
     stage3_radix4 <= stage2_radix4;

@@ -6,46 +6,55 @@ module stage_round (
   output logic [15:0]        result
 );
 
-  logic signed [21:0] biased;
-  logic signed [21:0] shifted;
-  logic               tie;
-  logic signed [21:0] rounded;
+  logic signed [20:0] truncated;
+  logic               round_bit;
+  logic               sticky;
+  logic               increment;
+  logic               in_range;
+  logic [15:0]        incremented;
 
-  // Add half an output step, then clear the LSB of an exact tie
+  // Shift, keeping the dropped bits for rounding
   always_comb begin
     case (shift)
       2'd1: begin
-        biased = 22'(value) + 22'sd1;
-        shifted = biased >>> 1;
-        tie = biased[0] == 1'b0;
+        truncated = value >>> 1;
+        round_bit = value[0];
+        sticky = 1'b0;
       end
       2'd2: begin
-        biased = 22'(value) + 22'sd2;
-        shifted = biased >>> 2;
-        tie = biased[1:0] == 2'd0;
+        truncated = value >>> 2;
+        round_bit = value[1];
+        sticky = value[0];
       end
       2'd3: begin
-        biased = 22'(value) + 22'sd4;
-        shifted = biased >>> 3;
-        tie = biased[2:0] == 3'd0;
+        truncated = value >>> 3;
+        round_bit = value[2];
+        sticky = |value[1:0];
       end
       default: begin
-        biased = 22'(value);
-        shifted = biased;
-        tie = 1'b0;
+        truncated = value;
+        round_bit = 1'b0;
+        sticky = 1'b0;
       end
     endcase
-    rounded = {shifted[21:1], shifted[0] & ~tie};
   end
 
-  // Saturate to Q1.15
+  // Round half to even. Saturation is decided on the truncated value, so the
+  // increment needs only 16 bits. A truncated -32769 that rounds up gives
+  // -32768, which is the saturated value anyway.
+  assign increment = round_bit & (sticky | truncated[0]);
+  assign in_range = &truncated[20:15] || !(|truncated[20:15]);
+  assign incremented = truncated[15:0] + 16'(increment);
+
   always_comb begin
-    if (rounded > 22'sd32767) begin
+    if (!in_range && !truncated[20]) begin
       result = 16'h7fff;
-    end else if (rounded < -22'sd32768) begin
+    end else if (!in_range) begin
       result = 16'h8000;
+    end else if (truncated[15:0] == 16'h7fff && increment) begin
+      result = 16'h7fff;
     end else begin
-      result = rounded[15:0];
+      result = incremented;
     end
   end
 

@@ -84,6 +84,67 @@ module word_counter #(
     return next;
   endfunction
 
+  // Take two steps in one cycle. Each part that the second step can reach is
+  // formed from the registers (part, part plus one or two weights, one weight
+  // or zero), so that only the two carry chains and the selects are in series.
+  function automatic count_t increment_twice(input count_t count);
+    count_t     next;
+    logic [6:0] first_full;
+    logic [6:0] first_carry;
+    logic [6:0] second_full;
+    logic [6:0] second_carry;
+    first_full = full_digits(count);
+    first_carry = carry_into(first_full);
+    for (int index = 0; index < 7; index++) begin
+      if (!first_carry[index]) begin
+        second_full[index] = first_full[index];
+      end else if (first_full[index]) begin
+        second_full[index] = radix[index] <= 3'd1;
+      end else begin
+        second_full[index] = count.digit[index] + 3'd2 >= radix[index];
+      end
+    end
+    second_carry = carry_into(second_full);
+    next = count;
+    for (int index = 0; index < 7; index++) begin
+      logic [2:0] digit_once;
+      logic [7:0] part_once;
+      logic [2:0] digit_up;
+      logic [7:0] part_up;
+      logic [7:0] one_weight;
+      logic [7:0] two_weights;
+      one_weight = count.part[index] + weight[index];
+      two_weights = count.part[index] + {weight[index][6:0], 1'b0};
+      if (!first_carry[index]) begin
+        digit_once = count.digit[index];
+        part_once = count.part[index];
+        digit_up = count.digit[index] + 3'd1;
+        part_up = one_weight;
+      end else if (first_full[index]) begin
+        digit_once = 3'd0;
+        part_once = 8'd0;
+        digit_up = 3'd1;
+        part_up = weight[index];
+      end else begin
+        digit_once = count.digit[index] + 3'd1;
+        part_once = one_weight;
+        digit_up = count.digit[index] + 3'd2;
+        part_up = two_weights;
+      end
+      if (!second_carry[index]) begin
+        next.digit[index] = digit_once;
+        next.part[index] = part_once;
+      end else if (second_full[index]) begin
+        next.digit[index] = 3'd0;
+        next.part[index] = 8'd0;
+      end else begin
+        next.digit[index] = digit_up;
+        next.part[index] = part_up;
+      end
+    end
+    return next;
+  endfunction
+
   count_t current;
   count_t once;
   count_t twice;
@@ -94,7 +155,7 @@ module word_counter #(
   assign once = increment(current);
 
   if (STEP == 2) begin : gen_double
-    assign twice = increment(once);
+    assign twice = increment_twice(current);
   end else begin : gen_single
     assign twice = once;
   end
