@@ -12,6 +12,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)    Hold (ps) Over
 002   0db21b2  4       Detailed placement   -357.5    -391.2      -12.1     7 edges    n/a  228.5 x 152.6 um
 003   f06612e  2       Global placement     -233.4    -266.5      n/a       n/a        n/a  219.3 x 146.3 um
 004   7b6a2b5  2       Detailed placement   -91.1     -8.7        -12.6     n/a        n/a  16,938 um2 synth
+005   e4786a6  2       Detailed placement   -37.1     -0.8        -12.5     n/a        n/a  18,010 um2, 55%
 ====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
