@@ -7,15 +7,54 @@ length between two SRAM buffers, applies a per-bin real gain and streams
 the bins on a 128-bit AXI4-Stream. It is hardened as one flat ASAP7 block,
 `jute_rsg`, at 1.125 GHz with ten 256x64 SRAMs.
 
-LAYOUT_PICTURE
+![Placed layout at LANES = 2](runs/005_placed_lanes2.png)
+
+The placed design (run 005): the twiddle stores and buffer A along the north
+edge, buffer B along the south edge, both in facing pairs, and the engine with
+its sliced lane and butterfly registers in the centre band.
 
 ## Targets and results
 
-RESULTS_TABLE
+Figures come from commit e4786a6 unless the run column says otherwise. The
+block is **not signed off**: no routed database of the current RTL exists yet,
+so every sign-off figure that needs one is still open.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock | 889 ps (1.125 GHz) at SS | placed WNS -37.1 ps, TNS -0.80 ns, ideal clock | run 005 |
+| Throughput, M = 1,620 | 8,000 cycles | 6,139 cycles (the slowest length at LANES = 2) | bench `workload` |
+| Size | about 50,000 placed cells (estimate) | 86,185 placed standard cells | run 005 |
+| LANES | 2 to 4 | 2 (nearest the size estimate) | run 001 |
+| Read-to-write loop | 16 cycles | 15 cycles (radix 5, LANES = 2) | `make model` |
+| Outline | 3:2 at 54% | 222.9 x 148.8 um die, 54.0% at the floorplan; not frozen | run 005 |
+| Setup / hold uncertainty | 27 / 8 ps | in the SDC; `signoff --early` sdc passes | run 003 |
+| Port budgets | 355 ps west, 400 ps east | in the SDC from the mean clock arrival; `--early` passes | run 003 |
+| Clock insertion / skew | 350 / 80 ps | not measured on a committed tree | open |
+| Layers | signals M1 to M7, power M8 and M9 | floorplan check passes | run 003 |
+| Static IR drop | 2.5% per rail | not measured | open |
+| SLVT share | 28% of cells | 0.0% after placement | run 005 |
+| Sliced registers | 2 um from their sites | 30 of 2,599 over, up to 108 um, after placement | run 005 |
+| Coverage | 90% lines and branches | passes (sign-off coverage check) | CI |
+| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is unreachable) | CI |
 
 ## Status
 
-STATUS
+Closed: the specification, interface and review table; the bit-exact model
+and the schedule proof for all 53 lengths; the RTL of every unit at full size
+with ten SRAMs; the self-checking testbench (nine runs, bit-exact against the
+model); constraints for modes func and shift; the flow through detailed
+placement with the designed floorplan, power grid, scan chains and register
+slicing; CI (`make ci`, 22 minutes from a clean checkout).
+
+Open: the clock tree, routing, GDS and the full sign-off of the current RTL;
+the displacement of 30 sliced butterfly registers after placement; the
+cell count, 1.7 times the estimate; the low-PAPR table contents (below). RTL
+freeze has not been declared, so the outline is not frozen yet.
+
+The low-PAPR tables of 3GPP TS 38.211, Section 5.2.3, could not be obtained on
+the machines where this block is built. The table ROM keeps its full size and
+format (30 groups for M = 6, 12, 18 and 24), but it holds a placeholder
+pattern from `model/make_table_rom.py`, not the standard's values.
 
 ## Using the repository
 
