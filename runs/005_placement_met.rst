@@ -44,3 +44,10 @@ slot words (-33 ps), the read slot row (-23.5 ps) and the lane pick (-17 ps); se
 pilot still takes 6,139 cycles.
 
 Not checked in this run: the clock tree, routing, hold repair and the fast corner.
+
+The displacement report on this placement failed: 30 of the 2,599 sliced registers were up to
+108.3 um from their sites, all named ``u_engine/u_butterfly/gen_pre_add[*].$22.left[*]``. Their
+sites were (0, 0), because the slicing script cut every name at its first ``$`` and so gave
+the 16 bits of each register one key. The script now strips only the flop suffix; on this
+run's database before global placement it then placed all 2,586 registers with no site left
+at (0, 0). A new placement has not been measured yet.

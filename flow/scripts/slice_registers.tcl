@@ -22,7 +22,8 @@ foreach inst [$block getInsts] {
     continue
   }
   dict set prefixes $group $prefix
-  regsub {\$.*$} $local "" local
+  # Strip only the flop suffix, since a name can hold a $ of its own ($22.left)
+  regsub {\$_[^$]*$} $local "" local
   set base $local
   set bit 0
   regexp {^(.*)\[(\d+)\]$} $local -> base bit

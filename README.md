@@ -33,7 +33,7 @@ so every sign-off figure that needs one is still open.
 | Layers | signals M1 to M7, power M8 and M9 | floorplan check passes | run 003 |
 | Static IR drop | 2.5% per rail | not measured | open |
 | SLVT share | 28% of cells | 0.0% after placement | run 005 |
-| Sliced registers | 2 um from their sites | 30 of 2,599 over, up to 108 um, after placement | run 005 |
+| Sliced registers | 2 um from their sites | 30 of 2,599 over, up to 108 um, after placement (slicing fix made since, not yet re-measured) | run 005 |
 | Coverage | 90% lines and branches | passes (sign-off coverage check) | CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is unreachable) | CI |
 
@@ -47,7 +47,7 @@ placement with the designed floorplan, power grid, scan chains and register
 slicing; CI (`make ci`, 22 minutes from a clean checkout).
 
 Open: the clock tree, routing, GDS and the full sign-off of the current RTL;
-the displacement of 30 sliced butterfly registers after placement; the
+a new placement to confirm the slicing fix for 30 butterfly registers; the
 cell count, 1.7 times the estimate; the low-PAPR table contents (below). RTL
 freeze has not been declared, so the outline is not frozen yet.
 
