@@ -79,3 +79,22 @@ export MAX_ROUTING_LAYER = M7
 # Timing repair
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# Clock tree
+# The stock repair after the tree is skipped, because the port budgets count from the built
+# tree and need the constraints read again first. post_cts.tcl does that and then repairs.
+export PRE_CTS_TCL = $(FLOW_LIB)/clock.tcl
+export POST_CTS_TCL = $(FLOW_LIB)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL
+export CTS_SDC = $(SDC_FILE)
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_LIB)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finish
+export POST_FINAL_REPORT_TCL = $(FLOW_LIB)/final_report.tcl

@@ -31,9 +31,12 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 FLOW_SETTINGS = LANES=$(LANES) DONT_USE_CELLS=$(FLOW_DONT_USE) SYNTH_DONT_USE=$(SYNTH_DONT_USE) ADDER_MAP_FILE=
 SYNTH_INPUTS = $(wildcard $(PROJECT_DIR)/rtl/* $(PROJECT_DIR)/design.json $(PROJECT_DIR)/constraints/*) \
   $(FLOW_DIR)/config.mk
-FLOORPLAN_INPUTS = $(filter-out %/report_place.tcl %/picture.tcl,$(wildcard $(FLOW_DIR)/lib/*.tcl)) \
-  $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
+FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.tcl pins.tcl taps.tcl power.tcl \
+  supply_check.tcl) $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl)
+GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
+FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
 # The file is only rewritten when the hash changes, so make reruns a stage on content, not dates.
@@ -52,8 +55,12 @@ $(eval $(call stage_key,synth,$(SYNTH_INPUTS),,$(FLOW_RESULTS)/1_synth.odb))
 $(eval $(call stage_key,floorplan,$(FLOORPLAN_INPUTS),synth,$(FLOW_RESULTS)/2_floorplan.odb))
 $(eval $(call stage_key,global_place,$(GLOBAL_PLACE_INPUTS),floorplan,$(FLOW_RESULTS)/3_3_place_gp.odb))
 $(eval $(call stage_key,place,,global_place,$(FLOW_RESULTS)/3_place.odb))
+$(eval $(call stage_key,cts,$(CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb))
+$(eval $(call stage_key,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(FLOW_RESULTS)/5_1_grt.odb))
+$(eval $(call stage_key,route,,global_route,$(FLOW_RESULTS)/5_route.odb))
+$(eval $(call stage_key,finish,$(FINISH_INPUTS),route,$(FLOW_RESULTS)/6_final.gds))
 
-.PHONY: synth floorplan global_place place FORCE
+.PHONY: synth floorplan global_place place cts global_route route finish FORCE
 FORCE:
 
 # Synthesis
@@ -99,6 +106,39 @@ place_report:
 	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/report_place.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/3_place_report.log'
+
+# Clock tree, then the constraints read again on the built tree and timing repair
+cts: $(FLOW_STAMPS)/cts.done
+$(FLOW_STAMPS)/cts.done: $(FLOW_STAMPS)/cts.key $(FLOW_STAMPS)/place.done
+	@echo "flow: clock tree"
+	$(ORFS) clean_cts
+	$(ORFS) do-cts
+	touch $@
+
+# Global route with repair on its parasitics
+global_route: $(FLOW_STAMPS)/global_route.done
+$(FLOW_STAMPS)/global_route.done: $(FLOW_STAMPS)/global_route.key $(FLOW_STAMPS)/cts.done
+	@echo "flow: global route"
+	rm -f $(FLOW_RESULTS)/5_*.odb $(FLOW_RESULTS)/5_*.sdc
+	$(ORFS) do-5_1_grt
+	touch $@
+
+# Detailed route with antenna repair, then fill in every row
+route: $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.done
+	@echo "flow: detailed route"
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+# Final report, database, DEF and GDS
+finish: $(FLOW_STAMPS)/finish.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/route.done
+	@echo "flow: finish"
+	rm -f $(FLOW_RESULTS)/6_*
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	touch $@
 
 # Leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,5 +1,18 @@
-# Jute-RSG clock settings
+# Jute-RSG clock tree settings
 
-# Estimate clock wires on M5. The platform default assumes 51 ohm/um, M5 has 19, and the
-# tree is routed there on its upper levels.
-set_wire_rc -clock -layer M5
+# Take the SRAM clock pins off the clock net
+# The tree builder would put the ten macros on a tree of their own, balanced apart from the
+# registers. post_cts.tcl hangs each pin on a leaf of the register tree once the tree is built.
+set ::sram_clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} continue
+    lappend ::sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock net"
+if {[llength $::sram_clock_pins] != 10} {
+  utl::error FLW 910 "expected 10 SRAM clock pins, found [llength $::sram_clock_pins]"
+}

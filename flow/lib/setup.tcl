@@ -8,5 +8,6 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 
-# Load the clock wire estimate
-source [file join [file dirname [info script]] clock.tcl]
+# Estimate clock wires on M5. The platform default assumes 51 ohm/um, M5 has 19, and the
+# tree is routed there on its upper levels.
+set_wire_rc -clock -layer M5
