@@ -29,8 +29,8 @@ Findings
        reset, so stale requests or half a pilot come out afterwards.
      - Blocks
      - Every gate enable is the functional enable OR the unit's reset.
-     - Bench runs ``reset_queue`` and ``reset_stall`` (reset with the queue
-       full and with m_axis stalled in mid-pilot, at the minimum length);
+     - Bench run ``reset`` (reset at the minimum length with the queue full,
+       with m_axis stalled in mid-pilot, in mid-packet and in mid-load);
        gate-level simulation from random starts in sign-off.
    * - DR-2
      - M = 6 ends in a beat with two bins and two undefined lanes. 14 of the
@@ -38,7 +38,7 @@ Findings
      - Blocks
      - ``m_axis_tkeep`` marks the valid bytes, and the two pad samples are
        zero.
-     - Bench run ``tkeep`` at M = 6, 30 and 1,458, and every beat of
+     - Bench run ``format`` at M = 6, 30 and 1,458, and every beat of
        ``sweep``.
    * - DR-3
      - In shift mode at FF, a scan link into a flop whose clock arrives
@@ -153,5 +153,6 @@ Findings
      - s_axis_tready and m_axis_tvalid are cleared from the rst_n input
        register, one edge before the units' resets, and rise only after
        the packet unit's reset has ended.
-     - Bench runs ``reset_packet`` and ``reset_first`` (reset in every
-       cycle of a packet, and a word in the first cycle that tready allows).
+     - Bench run ``reset`` (resets in several cycles of a packet, checking
+       that tready is low while the packet unit is in reset, and a word in
+       the first cycle that tready allows).
