@@ -5,7 +5,7 @@ The architecture was reviewed before design work began, by working
 concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan and the
-requirements added the cases R-1 to R-4. Each finding that held is listed
+requirements added the cases R-1 to R-3. Each finding that held is listed
 below with its severity, the fix and the test or run that covers it. The
 last column names the bench run (``+test=...``), model report or flow
 step, so you can rerun it.
