@@ -13,9 +13,15 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)    Hold (ps) Over
 003   f06612e  2       Global placement     -233.4    -266.5      n/a       n/a        n/a  219.3 x 146.3 um
 004   7b6a2b5  2       Detailed placement   -91.1     -8.7        -12.6     n/a        n/a  16,938 um2 synth
 005   e4786a6  2       Detailed placement   -37.1     -0.8        -12.5     n/a        n/a  18,010 um2, 55%
+006   de94cbe  2       Global placement     n/a       n/a         n/a       n/a        n/a  222.9 x 148.8 um
 ====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
 19 of 20 caught), coverage, synthesis, floorplan, global placement, ``signoff run --early``
 (placement, exceptions, constrained and sdc pass) and the floorplan check (13 of 13, and 4 of
 4 broken inputs caught), in 1,309 s.
+
+Run 006 is the CI flow on a clean clone of the final commit of this round: everything of run
+003 passes again, in 1,133 s. The slice displacement report on its globally placed database
+shows every one of the 2,586 sliced registers at its site (0 over 2 um), which confirms the
+slicing fix of run 005. Its 16 chains hold 565 or 566 flops each.

@@ -33,7 +33,7 @@ so every sign-off figure that needs one is still open.
 | Layers | signals M1 to M7, power M8 and M9 | floorplan check passes | run 003 |
 | Static IR drop | 2.5% per rail | not measured | open |
 | SLVT share | 28% of cells | 0.0% after placement | run 005 |
-| Sliced registers | 2 um from their sites | 30 of 2,599 over, up to 108 um, after placement (slicing fix made since, not yet re-measured) | run 005 |
+| Sliced registers | 2 um from their sites | all 2,586 at their sites after global placement; not yet measured after routing | run 006 |
 | Coverage | 90% lines and branches | passes (sign-off coverage check) | CI |
 | Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 (the survivor is unreachable) | CI |
 
@@ -44,10 +44,10 @@ and the schedule proof for all 53 lengths; the RTL of every unit at full size
 with ten SRAMs; the self-checking testbench (nine runs, bit-exact against the
 model); constraints for modes func and shift; the flow through detailed
 placement with the designed floorplan, power grid, scan chains and register
-slicing; CI (`make ci`, 22 minutes from a clean checkout).
+slicing; CI (`make ci`, 19 minutes from a clean checkout, run 006).
 
 Open: the clock tree, routing, GDS and the full sign-off of the current RTL;
-a new placement to confirm the slicing fix for 30 butterfly registers; the
+ the
 cell count, 1.7 times the estimate; the low-PAPR table contents (below). RTL
 freeze has not been declared, so the outline is not frozen yet.
 
