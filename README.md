@@ -47,8 +47,7 @@ placement with the designed floorplan, power grid, scan chains and register
 slicing; CI (`make ci`, 19 minutes from a clean checkout, run 006).
 
 Open: the clock tree, routing, GDS and the full sign-off of the current RTL;
- the
-cell count, 1.7 times the estimate; the low-PAPR table contents (below). RTL
+the cell count, 1.7 times the estimate; the low-PAPR table contents (below). RTL
 freeze has not been declared, so the outline is not frozen yet.
 
 The low-PAPR tables of 3GPP TS 38.211, Section 5.2.3, could not be obtained on
