@@ -14,6 +14,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)    Hold (ps) Over
 004   7b6a2b5  2       Detailed placement   -91.1     -8.7        -12.6     n/a        n/a  16,938 um2 synth
 005   e4786a6  2       Detailed placement   -37.1     -0.8        -12.5     n/a        n/a  18,010 um2, 55%
 006   de94cbe  2       Global placement     n/a       n/a         n/a       n/a        n/a  222.9 x 148.8 um
+007   975853c  2       Global route         -291.3    -380.4      +3.6      0          n/a  18,685 um2, 59%
 ====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and

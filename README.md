@@ -29,7 +29,7 @@ so every sign-off figure that needs one is still open.
 | Outline | 3:2 at 54% | 222.9 x 148.8 um die, 54.0% at the floorplan; not frozen | run 005 |
 | Setup / hold uncertainty | 27 / 8 ps | in the SDC; `signoff --early` sdc passes | run 003 |
 | Port budgets | 355 ps west, 400 ps east | in the SDC from the mean clock arrival; `--early` passes | run 003 |
-| Clock insertion / skew | 350 / 80 ps | not measured on a committed tree | open |
+| Clock insertion / skew | 350 / 80 ps | 319.4 / 58.4 ps at SS, 231.5 / 56.6 ps at FF, placement parasitics, on the RTL of 975853c | run 007 |
 | Layers | signals M1 to M7, power M8 and M9 | floorplan check passes | run 003 |
 | Static IR drop | 2.5% per rail | not measured | open |
 | SLVT share | 28% of cells | 0.0% after placement | run 005 |
