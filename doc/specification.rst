@@ -427,10 +427,12 @@ Floorplan
 The die is a 3:2 rectangle, wider than tall, with data flowing from west
 to east. Its size follows from the synthesized netlist: the standard-cell
 area, with every flop counted as its scan flop, plus 7,022.4 um2 for the
-ten macros, divided by the starting utilization of 54%. At LANES = 2 the
-first synthesis gave 10,083.6 um2 of cells, so the core is 31,700 um2
-(218.3 x 145.3 um) and the die, with a margin of two rows, is
-219.3 x 146.3 um. The outline is fixed at RTL freeze.
+ten macros, divided by the starting utilization of 54%. The outline is
+fixed at RTL freeze in ``flow/outline.mk``: the frozen netlist (commit
+e4786a6, LANES = 2) has 10,647.3 um2 of cells with every flop as its scan
+flop, so the core is 221.832 x 147.690 um (53.9% after snapping to rows and
+sites) and the die, with a margin of two rows, is 222.912 x 148.770 um,
+33,162.6 um2.
 
 =====================  ==============================================================
 Region                 Contents
@@ -500,3 +502,12 @@ east edge and on the mean of the clock tree. Timing is signed off at SS
 (0.63 V, 100 C) for setup and at FF for hold, with 5% derates on cells
 and nets, 10% on the SRAMs (whose Liberty has a typical view only), and
 parasitics extracted from the routed layout.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e4786a6, the last commit that changes ``rtl/``
+or ``design.json``. The outline of ``flow/outline.mk`` comes from its
+netlist. After freeze an RTL change needs a reason from a report, a review
+finding or a failing test, and the record in ``runs/`` of the run that
+follows names that reason and the change.
