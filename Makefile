@@ -66,12 +66,56 @@ four-state:
 scan-shift:
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
 
+# The project's own checks on the final database, each with its report under build/own/
+# Clock insertion and skew use the flow's extracted parasitics, one corner a session.
+OWN_OUT := build/own
+FINAL_DB := $(FLOW_RESULTS)/6_final.odb
+OWN_CHECKS := clock-ss clock-ff clock-shift-ff vt-share slice-report utilization four-state scan-shift
+.PHONY: own-checks $(OWN_CHECKS)
+own-checks: $(OWN_CHECKS)
+
+clock-ss clock-ff:
+	mkdir -p $(OWN_OUT)
+	CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$(subst clock-,,$@) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_REPORT=$(OWN_OUT)/clock_$(subst clock-,,$@)_func.rpt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl > $(OWN_OUT)/$@.log 2>&1 || \
+	  { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -2 $(OWN_OUT)/$@.log
+
+clock-shift-ff:
+	mkdir -p $(OWN_OUT)
+	CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=ff CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  CLOCK_SDC=constraints/jute_rsg_shift.sdc CLOCK_REPORT=$(OWN_OUT)/clock_ff_shift.rpt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl > $(OWN_OUT)/$@.log 2>&1 || \
+	  { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -2 $(OWN_OUT)/$@.log
+
+vt-share:
+	mkdir -p $(OWN_OUT)
+	VT_DB=$(FINAL_DB) VT_REPORT=$(OWN_OUT)/vt_share.rpt \
+	  openroad -no_init -no_splash -exit scripts/vt_share.tcl > $(OWN_OUT)/$@.log 2>&1 || { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -2 $(OWN_OUT)/$@.log
+
+slice-report:
+	mkdir -p $(OWN_OUT)
+	SLICE_DB=$(FINAL_DB) SLICE_SITES=$(FLOW_RESULTS)/slice_sites.txt SLICE_REPORT=$(OWN_OUT)/slice_report.rpt \
+	  openroad -no_init -no_splash -exit scripts/slice_report.tcl > $(OWN_OUT)/$@.log 2>&1 || { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -2 $(OWN_OUT)/$@.log
+
+utilization:
+	mkdir -p $(OWN_OUT)
+	UTILIZATION_DB=$(FINAL_DB) UTILIZATION_REPORT=$(OWN_OUT)/utilization.rpt \
+	  openroad -no_init -no_splash -exit scripts/utilization.tcl > $(OWN_OUT)/$@.log 2>&1 || { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -2 $(OWN_OUT)/$@.log
+
 # Everything CI runs
 ci: model bench mutants coverage early check-floorplan
 
-# Full sign-off
-signoff:
+# Full sign-off: the flow to GDS, signoff's every check in both modes, then the own checks
+# Every own check runs even when one fails (make -k), and any failure fails the target.
+signoff: finish
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg
+	$(MAKE) --no-print-directory -k own-checks
 
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -36,6 +36,7 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.t
 GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl)
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
+ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
@@ -58,9 +59,10 @@ $(eval $(call stage_key,place,,global_place,$(FLOW_RESULTS)/3_place.odb))
 $(eval $(call stage_key,cts,$(CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call stage_key,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call stage_key,route,,global_route,$(FLOW_RESULTS)/5_route.odb))
-$(eval $(call stage_key,finish,$(FINISH_INPUTS),route,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call stage_key,eco,$(ECO_INPUTS),route,$(FLOW_RESULTS)/5_4_eco.odb))
+$(eval $(call stage_key,finish,$(FINISH_INPUTS),eco,$(FLOW_RESULTS)/6_final.gds))
 
-.PHONY: synth floorplan global_place place cts global_route route finish FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco finish FORCE
 FORCE:
 
 # Synthesis
@@ -131,9 +133,24 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# Timing ECO on the routed database: repair on extracted parasitics, route the touched nets
+# It reads the routed and filled 5_3_fillcell.odb, which it never changes, and its result
+# replaces 5_route.odb, which the finish stage reads.
+ECO_SETUP_MARGIN ?= 5
+eco: $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
+	@echo "flow: timing ECO"
+	rm -f $(FLOW_RESULTS)/5_4_eco*
+	$(ORFS) vars
+	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/eco.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_4_eco.log'
+	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # Final report, database, DEF and GDS
 finish: $(FLOW_STAMPS)/finish.done
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/route.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/eco.done
 	@echo "flow: finish"
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-finish

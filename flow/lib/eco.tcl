@@ -1,0 +1,99 @@
+# Jute-RSG timing ECO on the routed database
+#
+# Reads the routed and filled database, extracts its parasitics and repairs setup by
+# swapping cells between the LVT, RVT and SLVT flavours only. The flavours of one cell share
+# their footprint and pins, so the wiring stands unchanged and no net is routed again.
+# The script fails if any cell is added or removed or changes size. Writes 5_4_eco.odb and
+# the report 5_4_eco.rpt.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# Read a SPEF into each corner
+proc read_spef_by_corner {spef} {
+  if {[info exists ::env(CORNERS)] && [llength $::env(CORNERS)] > 1} {
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Append slack to the ECO report
+proc report_slack {report title} {
+  set stream [open $report a]
+  puts $stream "== $title"
+  close $stream
+  report_worst_slack -max >> $report
+  report_tns -max >> $report
+  report_worst_slack -min >> $report
+  report_tns -min >> $report
+  puts "eco: $title"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+}
+
+# Extract the routed parasitics
+# Global route runs first: the resizer tells the global router of every cell it swaps, which
+# crashes without routes, and it re-estimates the swapped cells' nets from them. The
+# extracted values stand for every other net. The database keeps the detailed wiring.
+set report $::env(REPORTS_DIR)/5_4_eco.rpt
+close [open $report w]
+set spef $::env(RESULTS_DIR)/5_4_eco.spef
+global_route
+estimate_parasitics -global_routing
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+read_spef_by_corner $spef
+report_slack $report "routed, before the ECO"
+
+# Record every cell's master and footprint
+set before [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set before [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
+}
+
+# Swap flavours on the failing paths
+set_dont_use $::env(DONT_USE_CELLS)
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
+repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
+  -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
+
+# Check that only flavours changed
+set swapped 0
+set count 0
+foreach inst [$block getInsts] {
+  incr count
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    utl::error FLW 920 "eco: the repair added $name, which would need routing"
+  }
+  lassign [dict get $before $name] old_master width height
+  if {[$master getWidth] != $width || [$master getHeight] != $height} {
+    utl::error FLW 921 "eco: $name changed size from $old_master to [$master getName]"
+  }
+  if {[$master getName] ne $old_master} {
+    incr swapped
+  }
+}
+if {$count != [dict size $before]} {
+  utl::error FLW 922 "eco: the repair removed [expr {[dict size $before] - $count}] cells"
+}
+set stream [open $report a]
+puts $stream "cells swapped to another flavour: $swapped"
+close $stream
+puts "eco: $swapped cells swapped to another flavour"
+
+# Report on the extracted parasitics, which still hold for the unchanged wiring
+read_spef_by_corner $spef
+report_slack $report "routed, after the ECO"
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
