@@ -69,6 +69,8 @@ module dft_engine #(
     ENGINE_OUTPUT
   } engine_state_t;
 
+  // Synthesis keeps the state encoding, so that equivalence with this RTL maps the register
+  (* fsm_encoding = "none" *)
   engine_state_t state;
 
   // Request held for the pilot

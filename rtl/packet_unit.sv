@@ -78,6 +78,8 @@ module packet_unit (
   logic [10:0]  word_length;
   logic         length_ok;
 
+  // Synthesis keeps the state encoding, so that equivalence with this RTL maps the register
+  (* fsm_encoding = "none" *)
   logic [1:0]   parse_state;
   logic [1:0]   parse_next;
   logic [1:0]   request_word;

@@ -20,6 +20,8 @@ module stage_planner (
     PLAN_WEIGH
   } plan_state_t;
 
+  // Synthesis keeps the state encoding, so that equivalence with this RTL maps the register
+  (* fsm_encoding = "none" *)
   plan_state_t state;
   logic [8:0]  exponents;
   logic [8:0]  rom_exponents;
