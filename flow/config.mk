@@ -77,6 +77,9 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Timing repair
+# Slew is repaired with a margin of 10%: in run 008 a BUFx24 from placement repair drove
+# 158 loads at 330 ps at the fast corner, over the library's 320 ps, with no margin.
+export SLEW_MARGIN = 10
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -157,5 +157,13 @@ $(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/eco.done
 	$(ORFS) do-gds
 	touch $@
 
+# A picture of the final layout with its signal routing, for runs/
+.PHONY: final_picture
+final_picture:
+	printf '%s\n' 'read_db $(FLOW_RESULTS)/6_final.odb' 'set ::picture_routing 1' \
+	  'gui::show "source $(FLOW_DIR)/lib/picture.tcl; save_image -resolution 0.2 $(FLOW_WORK)/jute_rsg_$(FLOW_VARIANT)_final.png" false' \
+	  > $(FLOW_WORK)/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(NUM_CORES) -exit $(FLOW_WORK)/final_picture.tcl
+
 # Leave the default goal to the makefile that includes this one
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

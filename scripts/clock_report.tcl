@@ -297,6 +297,8 @@ foreach line $summary {
 puts $stream [format "insertion %.1f ps (limit %.1f), skew over flops and macros %.1f ps (limit %.1f)" $insertion $insertion_limit $skew $skew_limit]
 if {$slew_limit ne ""} {
   puts $stream [format "slew at %d tree pins, worst %.1f ps (limit %.1f)" [llength $slew_rows] $worst_slew $slew_limit]
+} else {
+  puts $stream "slew not checked: the constraints set no clock slew limit"
 }
 foreach problem $problems {
   puts $stream "FAIL $problem"

@@ -1,10 +1,14 @@
 include = "signoff/jute_rsg.limits.toml"
 design = "design.json"
 
+# The flow's variant; lanes2 is what make builds
+[vars]
+variant = "lanes2"
+
 [files]
-synth = "build/flow/results/asap7/jute_rsg/lanes2/1_2_yosys.v"
-odb = "build/flow/results/asap7/jute_rsg/lanes2/6_final.odb"
-gds = "build/flow/results/asap7/jute_rsg/lanes2/6_final.gds"
+synth = "build/flow/results/asap7/jute_rsg/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/jute_rsg/$variant/6_final.odb"
+gds = "build/flow/results/asap7/jute_rsg/$variant/6_final.gds"
 
 # Power feeds of the parent
 # The parent feeds each net on its own M9 straps at a 40 um pitch, with a pad-wide feed of

@@ -96,4 +96,45 @@ read_spef_by_corner $spef
 report_slack $report "routed, after the ECO"
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+
+# Apply the swaps to a fresh copy of the routed database
+# This session's database is not written: the global router drops the detailed wires of
+# every net on a swapped cell, and extraction drops the router's patches.
+set fresh [odb::dbDatabase_create]
+odb::read_db $fresh $::env(RESULTS_DIR)/5_3_fillcell.odb
+set fresh_block [[$fresh getChip] getBlock]
+set wired_before 0
+foreach net [$fresh_block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired_before
+  }
+}
+set applied 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master_name [[$inst getMaster] getName]
+  if {[lindex [dict get $before $name] 0] eq $master_name} continue
+  set target [$fresh_block findInst $name]
+  set master [$fresh findMaster $master_name]
+  if {$target eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 923 "eco: cannot swap $name to $master_name in the routed database"
+  }
+  if {![$target swapMaster $master]} {
+    utl::error FLW 924 "eco: swapMaster refused $name to $master_name"
+  }
+  incr applied
+}
+set wired_after 0
+foreach net [$fresh_block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    incr wired_after
+  }
+}
+if {$applied != $swapped || $wired_after != $wired_before} {
+  utl::error FLW 925 "eco: $applied of $swapped swaps applied, $wired_after of $wired_before routed nets kept"
+}
+set stream [open $report a]
+puts $stream "swaps applied to 5_3_fillcell.odb: $applied, routed nets kept: $wired_after of $wired_before"
+close $stream
+puts "eco: $applied swaps applied, $wired_after of $wired_before routed nets kept"
+odb::write_db $fresh $::env(RESULTS_DIR)/5_4_eco.odb

@@ -16,9 +16,12 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 # Add the top mesh
-# M7 straps carry the mesh down to M6, since M6 and M8 run the same way. A 20 um pitch
-# puts a strap of each net under every feed point of the parent's 40 um grid.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 9.456 -pitch 20.0 -offset 5.0
+# M7 straps carry the mesh down to M6, since M6 and M8 run the same way. They have a pitch
+# of 10 um, so that each 10 um channel between facing SRAMs holds a strap of each net: at
+# 20 um, run 008 had only VSS there and dropped 19 mV (2.7%) on VDD in those channels.
+# M8 and M9 keep a 20 um pitch, which puts a strap of each net under every feed point of
+# the parent's 40 um grid.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 5.0
 

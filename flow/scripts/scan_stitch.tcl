@@ -202,6 +202,71 @@ foreach chain [lsort -integer [dict keys $chains]] {
   $sink connect $net
 }
 
+# Give every scan port a buffer of its own
+# The scan ports have no load in the RTL, so the flow's port buffering at the floorplan
+# passed them by. Each scan_in now drives one buffer beside its pin, and each scan_out is
+# driven by one, as every functional port is. Detailed placement legalizes them. The net
+# between port and buffer is marked do-not-touch, because timing repair removed some port
+# buffers in run 008; the buffer itself stays free, since hold repair must buffer its output.
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+proc scan_port_buffer {port master core index} {
+  set block [ord::get_db_block]
+  set box [$port getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+  set name "scan_port_buffer_$index"
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block "${name}_net"]
+  set port_net [$port getNet]
+  if {[$port getIoType] eq "INPUT"} {
+    # The loads move to the buffer's output
+    foreach load [$port_net getITerms] {
+      $load disconnect
+      $load connect $net
+    }
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    # The port moves to the buffer's output
+    $port disconnect
+    $port connect $net
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  }
+  $port_net setDoNotTouch 1
+}
+proc scan_port_buffered {port} {
+  set net [$port getNet]
+  set iterms [$net getITerms]
+  if {[$port getIoType] eq "INPUT"} {
+    if {[llength $iterms] != 1} {
+      return 0
+    }
+    set term [lindex $iterms 0]
+  } else {
+    if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 1} {
+      return 0
+    }
+    set term [lindex $iterms 0]
+  }
+  if {![string match BUF* [[[$term getInst] getMaster] getName]]} {
+    return 0
+  }
+  $net setDoNotTouch 1
+  return 1
+}
+set port_buffers 0
+foreach port [concat $scan_inputs $scan_outputs] {
+  if {![scan_port_buffered $port]} {
+    scan_port_buffer $port $port_buffer_master $core $port_buffers
+    incr port_buffers
+  }
+}
+puts "scan_stitch: $port_buffers scan ports given a buffer of their own"
+
 # Write the chain order
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
 set stream [open $chain_file w]
