@@ -506,8 +506,20 @@ parasitics extracted from the routed layout.
 RTL freeze
 ----------
 
-The RTL is frozen at commit e4786a6, the last commit that changes ``rtl/``
-or ``design.json``. The outline of ``flow/outline.mk`` comes from its
-netlist. After freeze an RTL change needs a reason from a report, a review
-finding or a failing test, and the record in ``runs/`` of the run that
-follows names that reason and the change.
+The RTL is frozen at commit e4786a6. The outline of ``flow/outline.mk``
+comes from its netlist. After freeze an RTL change needs a reason from a
+report, a review finding or a failing test, and the record in ``runs/`` of
+the run that follows names that reason and the change.
+
+Changes after freeze:
+
+=======  =================================================================
+Commit   Change and reason
+=======  =================================================================
+2e56f6b  ``fsm_encoding = "none"`` on the state registers of the engine,
+         the stage planner and the packet unit, so that synthesis keeps
+         their encoding. Reason: sign-off's rtl check on run 008 could not
+         map the engine's state after synthesis had re-encoded it in six
+         bits, and 5,786 registers differed from the RTL. No function
+         changes; the outline stays.
+=======  =================================================================

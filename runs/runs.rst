@@ -4,18 +4,21 @@ Runs
 Each row is one run of the flow that decided something. Slack is at the slow corner (SS,
 0.63 V, 100 C) for setup and at the fast corner for hold, with the flow's constraints, scan
 flops, clock gates, 5% derates and 27 ps uncertainty. Before the clock tree, clocks are ideal.
+From run 008 on, the slack is sign-off's (``signoff run``, mode func, extracted parasitics).
 
-====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
-Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)    Hold (ps) Overflow   DRC  Area
-====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
-001   0db21b2  2 to 4  Synthesis            n/a       n/a         n/a       n/a        n/a  See run 001
-002   0db21b2  4       Detailed placement   -357.5    -391.2      -12.1     7 edges    n/a  228.5 x 152.6 um
-003   f06612e  2       Global placement     -233.4    -266.5      n/a       n/a        n/a  219.3 x 146.3 um
-004   7b6a2b5  2       Detailed placement   -91.1     -8.7        -12.6     n/a        n/a  16,938 um2 synth
-005   e4786a6  2       Detailed placement   -37.1     -0.8        -12.5     n/a        n/a  18,010 um2, 55%
-006   de94cbe  2       Global placement     n/a       n/a         n/a       n/a        n/a  222.9 x 148.8 um
-007   975853c  2       Global route         -291.3    -380.4      +3.6      0          n/a  18,685 um2, 59%
-====  =======  ======  ===================  ========  ==========  ========  =========  ===  =================
+====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
+Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overflow  DRC    Area
+====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
+001   0db21b2  2 to 4  Synthesis            n/a       n/a       n/a        n/a       n/a    See run 001
+002   0db21b2  4       Detailed placement   -357.5    -391.2    -12.1      7 edges   n/a    228.5 x 152.6 um
+003   f06612e  2       Global placement     -233.4    -266.5    n/a        n/a       n/a    219.3 x 146.3 um
+004   7b6a2b5  2       Detailed placement   -91.1     -8.7      -12.6      n/a       n/a    16,938 um2 synth
+005   e4786a6  2       Detailed placement   -37.1     -0.8      -12.5      n/a       n/a    18,010 um2, 55%
+006   de94cbe  2       Global placement     n/a       n/a       n/a        n/a       n/a    222.9 x 148.8 um
+007   975853c  2       Global route         -291.3    -380.4    +3.6       0         n/a    18,685 um2, 59%
+008   2a2143a  2       GDS, sign-off        -1.6      -0.002    +2.0       0         0      33,162.6 um2 die
+009   2a2143a  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
 19 of 20 caught), coverage, synthesis, floorplan, global placement, ``signoff run --early``
@@ -26,3 +29,9 @@ Run 006 is the CI flow on a clean clone of the final commit of this round: every
 003 passes again, in 1,133 s. The slice displacement report on its globally placed database
 shows every one of the 2,586 sliced registers at its site (0 over 2 um), which confirms the
 slicing fix of run 005. Its 16 chains hold 565 or 566 flops each.
+
+Run 008 is the first pass to GDS and the whole sign-off in both modes (``008_first_gds.rst``).
+
+Run 009 is the CI flow on a clean clone of commit 2a2143a, with the outline fixed in
+``flow/outline.mk``: everything of run 006 passes again, in 1,058 s, while run 008's detailed
+route shared the machine.
