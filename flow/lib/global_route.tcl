@@ -1,10 +1,10 @@
 # Jute-RSG global route settings
 
-# Repair setup only on paths that miss by more than 300 ps at this stage
-# The worst paths at this stage (about -260 ps, led by clock gate enables) come from long
-# logic paths in the RTL. Repair on global-route parasitics spent over 20 minutes on them
-# without moving the worst slack. Hold and slew are still repaired in full.
-set ::env(SETUP_SLACK_MARGIN) -300
+# Repair setup in full on the global-route parasitics
+# In run 010 the tree stage met setup within 1.4 ps on placement parasitics, but global
+# route read -92.5 ps on the fill writer's ready fanout, and a repair bound at -300 ps left
+# it for detailed routing, where only flavour swaps remain.
+set ::env(SETUP_SLACK_MARGIN) 0
 
 # Keep more of M2 and M3 free for pin access
 # The cells' pins are on M1 and are reached through M2 and M3. With the platform's flat 0.25,
