@@ -39,6 +39,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(FLOW_LIB)/setup.tcl
 
 # Synthesis
+# Unpacked arrays become flip-flops before Yosys optimizes memories, so that every
+# register keeps the name of its RTL bit (flow/lib/map_memories.tcl).
+export SYNTH_CANONICALIZE_TCL = $(FLOW_LIB)/map_memories.tcl
 # The stock adder map (FAx1, HAxp5) builds slow ripple adders, so it is left empty, and
 # the generic ABC pass is skipped in favour of the final mapping against the libraries.
 export ADDER_MAP_FILE :=

@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
 # Stage inputs
 FLOW_SETTINGS = LANES=$(LANES) DONT_USE_CELLS=$(FLOW_DONT_USE) SYNTH_DONT_USE=$(SYNTH_DONT_USE) ADDER_MAP_FILE=
 SYNTH_INPUTS = $(wildcard $(PROJECT_DIR)/rtl/* $(PROJECT_DIR)/design.json $(PROJECT_DIR)/constraints/*) \
-  $(FLOW_DIR)/config.mk
+  $(FLOW_DIR)/config.mk $(FLOW_DIR)/lib/map_memories.tcl
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.tcl pins.tcl taps.tcl power.tcl \
   supply_check.tcl) $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl)
