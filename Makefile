@@ -114,7 +114,7 @@ ci: model bench mutants coverage early check-floorplan
 # Full sign-off: the flow to GDS, signoff's every check in both modes, then the own checks
 # Every own check runs even when one fails (make -k), and any failure fails the target.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg
 	$(MAKE) --no-print-directory -k own-checks
 
 clean:

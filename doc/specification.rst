@@ -482,9 +482,12 @@ at SS and at FF, after every tree build.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, an M5 grid over the M4
-supply pins of each SRAM, and an M8 and M9 mesh. ASAP7 routes M6 and M8
-in the same direction, so M7 straps join the two. Signals use M1 to M7
+The grid has M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, an M5
+grid over the M4 supply pins of each SRAM, and an M8 and M9 mesh of 1.6 um
+straps at a 20 um pitch. ASAP7 routes M6 and M8 in the same direction, so
+M7 straps join the two. They have a 10 um pitch, so that each 10 um
+channel between facing SRAMs holds a strap of each net: at a 20 um pitch
+(run 008) the channels had only VSS straps on M7 and VDD dropped 2.73%. Signals use M1 to M7
 only. The parent feeds the mesh at points on its M9 straps, 40 um apart,
 each with a pad-wide feed, and sign-off uses exactly those points as the
 sources. The static IR-drop limit is 2.5% of 0.7 V (17.5 mV) per rail, at
