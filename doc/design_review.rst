@@ -156,3 +156,31 @@ Findings
      - Bench run ``reset`` (resets in several cycles of a packet, checking
        that tready is low while the packet unit is in reset, and a word in
        the first cycle that tready allows).
+
+Results on the routed layout
+----------------------------
+
+The findings whose cover is a run on the routed layout, with the figures of
+the latest full pass (see ``runs/``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 50 40
+
+   * - Id
+     - Result
+     - Run
+   * - DR-3, R-1
+     - Mode shift times every chain link: hold at FF in mode shift
+       -3.7 ps on the 6 endpoints that also miss in mode func (the worst a scan link), a listed miss; the scan shift simulation passes through all 16
+       chains of the final netlist.
+     - Run 010, ``signoff run`` and ``make own-checks``
+   * - DR-5
+     - One tree from the pin, SRAM clock pins on the register tree:
+       insertion 298.4 ps and skew 57.6 ps at SS, 216.3 ps and 54.8 ps at FF, by the project's clock
+       script with the flow's extraction.
+     - Run 010, ``make own-checks``
+   * - DR-9
+     - Static drop with the 72 feed points a net at a 40 um pitch:
+       VDD 2.48% (17.4 mV) and VSS 1.81% (12.7 mV) at 93.2 mW, within 2.5%, after M7 straps were set at a 10 um pitch (run 008, at 20 um: VDD 2.73%).
+     - Run 010, ``signoff run`` (ir)

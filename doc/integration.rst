@@ -45,7 +45,10 @@ top level must feed the mesh from its M9 straps at points on a pitch of
 40 um or less, each with a feed as wide as a bump pad (16 um). The static
 IR-drop limit of 2.5% per rail is shared between the levels, since their
 drops add, so the top level's own grid drop must be counted against it.
-Sign-off of the block uses exactly these feed points as its sources.
+Sign-off of the block uses exactly these feed points as its sources. With
+them, run 010 measured 2.48% (17.4 mV) on VDD and 1.81% on VSS at 93.2 mW,
+so the block leaves almost nothing of the 2.5% to the top level: a top-level
+grid that adds drop needs a finer feed pitch than 40 um.
 
 Test
 ----

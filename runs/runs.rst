@@ -18,6 +18,8 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 007   975853c  2       Global route         -291.3    -380.4    +3.6       0         n/a    18,685 um2, 59%
 008   2a2143a  2       GDS, sign-off        -1.6      -0.002    +2.0       0         0      33,162.6 um2 die
 009   2a2143a  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+010   00d7d38  2       GDS, sign-off        +3.9      0         -3.7       0         0      33,162.6 um2 die
+011   9162338  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -35,3 +37,11 @@ Run 008 is the first pass to GDS and the whole sign-off in both modes (``008_fir
 Run 009 is the CI flow on a clean clone of commit 2a2143a, with the outline fixed in
 ``flow/outline.mk``: everything of run 006 passes again, in 1,058 s, while run 008's detailed
 route shared the machine.
+
+Run 010 is the second pass to GDS, with every fix that run 008 called for
+(``010_second_gds.rst``). Setup is met at SS; hold misses by 3.7 ps at FF on 6 endpoints.
+
+Run 011 is the CI flow on a clean clone of commit 9162338, the first with the memory
+mapping in synthesis: everything of run 009 passes again, in 1,062 s (the floorplan check:
+54.3% at the floorplan, 16 chains of 564 to 565 flops over 9,039 flops), while run 010's
+detailed route shared the machine.
