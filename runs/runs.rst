@@ -20,6 +20,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 009   2a2143a  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 010   00d7d38  2       GDS, sign-off        +3.9      0         -3.7       0         0      33,162.6 um2 die
 011   9162338  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+012   bb0e570  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -45,3 +46,6 @@ Run 011 is the CI flow on a clean clone of commit 9162338, the first with the me
 mapping in synthesis: everything of run 009 passes again, in 1,062 s (the floorplan check:
 54.3% at the floorplan, 16 chains of 564 to 565 flops over 9,039 flops), while run 010's
 detailed route shared the machine.
+
+Run 012 is the CI flow on a clean clone of commit bb0e570, which records run 010: everything
+of run 011 passes again, in 990 s, with the machine otherwise idle.
