@@ -67,14 +67,14 @@ scan-shift:
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
 
 # The project's own checks on the final database, each with its report under build/own/
-# Clock insertion and skew use the flow's extracted parasitics, one corner a session.
+# Clock insertion, skew and clock pin slew use the flow's extracted parasitics, one corner a session.
 OWN_OUT := build/own
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
-OWN_CHECKS := clock-ss clock-ff clock-shift-ff vt-share slice-report utilization four-state scan-shift
+OWN_CHECKS := clock-tt clock-ss clock-ff clock-shift-ff vt-share slice-report utilization four-state scan-shift
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
-clock-ss clock-ff:
+clock-ss clock-ff clock-tt:
 	mkdir -p $(OWN_OUT)
 	CLOCK_DB=$(FINAL_DB) CLOCK_CORNER=$(subst clock-,,$@) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef \
 	  CLOCK_REPORT=$(OWN_OUT)/clock_$(subst clock-,,$@)_func.rpt \
@@ -113,8 +113,9 @@ ci: model bench mutants coverage early check-floorplan
 
 # Full sign-off: the flow to GDS, signoff's every check in both modes, then the own checks
 # Every own check runs even when one fails (make -k), and any failure fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
 signoff: finish
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k own-checks
 
 clean:

@@ -53,6 +53,11 @@ export ABC_AREA = 0
 # tie cells: at 1,000 the trees kept 2,000 tied inputs and 8% more cells.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 3000
+# Constants and unused outputs are propagated across the kept boundaries. Without it the
+# word counters kept the logic of their tied split and advance_single inputs, which timing
+# analysis holds constant and repair_design therefore never buffers (run 010: 504 ps of
+# slew on one such net at SS).
+export SYNTH_OPT_HIER = 1
 
 # Floorplan
 # The outline comes from flow.mk (DIE_AREA, CORE_AREA); the rest is found by query.

@@ -72,3 +72,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pilot_cycles_1620"
 max = 8000
+
+# Outline: a 3:2 rectangle at 54% starting utilization, fixed at RTL freeze
+# (222.912 x 148.770 um from the frozen netlist)
+[[goal]]
+figure = "die_area_um2"
+max = 33163

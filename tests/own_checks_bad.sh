@@ -88,6 +88,43 @@ if {$::env(BREAK) eq "rows"} {
   puts "removed [llength $rows] rows"
 }
 
+if {$::env(BREAK) eq "leaf"} {
+  set leaf NULL
+  set most 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach term [$inst getITerms] {
+      if {![$term isOutputSignal] || [$term getNet] eq "NULL"} {
+        continue
+      }
+      set clock_pins 0
+      foreach load [[$term getNet] getITerms] {
+        if {[[$load getMTerm] getSigType] eq "CLOCK" && [[[$load getInst] getMaster] isSequential]} {
+          incr clock_pins
+        }
+      }
+      if {$clock_pins > $most} {
+        set most $clock_pins
+        set leaf $inst
+      }
+    }
+  }
+  if {$leaf eq "NULL"} {
+    puts "no clock leaf buffer found"
+    exit 1
+  }
+  set old [[$leaf getMaster] getName]
+  regsub {^.*_ASAP7_75t_} $old {} vt
+  set target [$db findMaster HB1xp67_ASAP7_75t_$vt]
+  if {$target eq "NULL" || ![$leaf swapMaster $target]} {
+    puts "cannot swap [$leaf getName] to HB1xp67_ASAP7_75t_$vt"
+    exit 1
+  }
+  puts "swapped clock leaf [$leaf getName] from $old to [$target getName], driving $most flop clock pins"
+}
+
 write_db $::env(BAD_DB)
 EOF
 for defect in slvt rows; do
@@ -118,6 +155,37 @@ if [ -n "$tree" ] && [ -f "$tree" ]; then
     run clock_report "$work/clock_slew.log" CLOCK_DB="$tree" CLOCK_CORNER=ss CLOCK_REPORT="$work/clock_slew.rpt" \
         CLOCK_SDC="$work/tight_slew.sdc" CLOCK_INSERTION_LIMIT_PS=100000 CLOCK_SKEW_LIMIT_PS=100000
     expect_failure "clock report with a 1 ps clock slew limit" $? "$work/clock_slew.log" "over the 1.0 ps slew limit"
+
+    # Check the clock pin slew at tt on the good tree and on one with a starved leaf
+    # The limit is set 10 ps above the good tree's own worst pin, so only the swapped leaf can break it.
+    run clock_report "$work/clock_tt_measure.log" CLOCK_DB="$tree" CLOCK_CORNER=tt CLOCK_REPORT="$work/clock_tt_measure.rpt" \
+        CLOCK_SLEW_LIMIT_PS=100000
+    control "clock report at tt with a loose slew limit" $? "$work/clock_tt_measure.log"
+    worst=$(sed -n 's/^clock_report: clock pin slew worst \([0-9.]*\) ps.*/\1/p' "$work/clock_tt_measure.log")
+    if [ -z "$worst" ]; then
+        echo "own_checks_bad: no clock pin slew in $work/clock_tt_measure.log, so the leaf case was not run"
+        failed=$((failed + 1))
+    else
+        limit=$(awk -v worst="$worst" 'BEGIN { printf "%.1f", worst + 10 }')
+        echo "own_checks_bad: worst clock pin slew at tt is $worst ps, limit for the leaf case $limit ps"
+        run clock_report "$work/clock_tt_good.log" CLOCK_DB="$tree" CLOCK_CORNER=tt CLOCK_REPORT="$work/clock_tt_good.rpt" \
+            CLOCK_SLEW_LIMIT_PS="$limit"
+        control "clock report at tt with a $limit ps slew limit" $? "$work/clock_tt_good.log"
+        run clock_report "$work/clock_tt_low.log" CLOCK_DB="$tree" CLOCK_CORNER=tt CLOCK_REPORT="$work/clock_tt_low.rpt" \
+            CLOCK_SLEW_LIMIT_PS=1
+        expect_failure "clock report at tt with a 1 ps clock pin slew limit" $? "$work/clock_tt_low.log" "FAIL, .* clock pin slew limit"
+        echo "own_checks_bad: making $work/leaf.odb from $tree"
+        if GOOD_DB=$tree BAD_DB=$work/leaf.odb BREAK=leaf \
+            openroad -no_init -no_splash -threads 2 -exit "$work/break.tcl" > "$work/break_leaf.log" 2>&1; then
+            echo "own_checks_bad: $(grep -m1 '^swapped clock leaf' "$work/break_leaf.log")"
+            run clock_report "$work/clock_tt_leaf.log" CLOCK_DB="$work/leaf.odb" CLOCK_CORNER=tt CLOCK_REPORT="$work/clock_tt_leaf.rpt" \
+                CLOCK_SLEW_LIMIT_PS="$limit"
+            expect_failure "clock report at tt with a starved clock leaf" $? "$work/clock_tt_leaf.log" "FAIL, .* clock pin slew limit"
+        else
+            echo "own_checks_bad: making leaf.odb failed, see $work/break_leaf.log"
+            failed=$((failed + 1))
+        fi
+    fi
 else
     echo "own_checks_bad: no database with a clock tree yet, so the limit and slew cases were not run"
 fi

@@ -16,3 +16,10 @@ puts "clock: [llength $::sram_clock_pins] SRAM clock pins taken off the clock ne
 if {[llength $::sram_clock_pins] != 10} {
   utl::error FLW 910 "expected 10 SRAM clock pins, found [llength $::sram_clock_pins]"
 }
+
+# Bound the leaf clusters
+# The builder's own choice of 20 sinks within 50 um let one leaf of the bank registers span
+# 76 um, and its far pin reached 64.2 ps of slew at TT in run 010, over the 60 ps limit. Leaves
+# of at most 35 um keep every clock pin near 50 ps at TT.
+set ::env(CTS_CLUSTER_SIZE) 20
+set ::env(CTS_CLUSTER_DIAMETER) 35

@@ -56,14 +56,18 @@ foreach {left right} {*u_bank_b0* *u_bank_b1* *u_bank_b2* *u_bank_b3*} {
   set x [expr {$x + $pair_pitch}]
 }
 
-# Keep the channel mouths open for the wires into the middle band
+# Keep logic out of the channels between facing SRAMs
+# Each channel is fed by one strap of each net on M5 and M7 between the macros' halos, and
+# in run 010 its logic and a BUFx12f tree buffer dropped 17.4 mV (2.48%) on VDD there, against
+# about 10 mV in the open rows. Soft blockages over the whole channel keep global placement
+# out, while the legalizer can still put clock, repair and hold buffers beside the pins.
 set mouth 6.0
 set x [expr {$core_left + $macro_width}]
 for {set pair 0} {$pair < 3} {incr pair} {
-  create_blockage -soft -region [list $x [expr {$north_y - $mouth}] [expr {$x + $channel}] $north_y]
+  create_blockage -soft -region [list $x [expr {$north_y - $mouth}] [expr {$x + $channel}] $core_top]
   if {$pair > 0} {
     set south_top [expr {$core_bottom + $macro_height}]
-    create_blockage -soft -region [list $x $south_top [expr {$x + $channel}] [expr {$south_top + $mouth}]]
+    create_blockage -soft -region [list $x $core_bottom [expr {$x + $channel}] [expr {$south_top + $mouth}]]
   }
   set x [expr {$x + $pair_pitch}]
 }

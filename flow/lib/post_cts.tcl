@@ -132,6 +132,64 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# List the pins over their slew limit, one net each
+proc slew_violator_nets {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set nets [dict create]
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set iterm [[ord::get_db_block] findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::warn FLW 913 "slew miss at $pin_name, which is not a cell pin"
+      continue
+    }
+    dict set nets [[$iterm getNet] getName] $pin_name
+  }
+  return $nets
+}
+
+# Buffer the slew misses that repair_design passes over
+# repair_design leaves a net alone when timing analysis finds it constant, such as one fed
+# by tied inputs of a kept module, but sign-off still judges its slew. In run 010 such a net
+# had one AO21x1 driving 17 loads 110 um away at 504 ps. Each net still over the limit gets
+# a strong buffer beside its driver.
+set slew_buffer [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0]
+set buffered 0
+set treated {}
+dict for {net_name pin_name} [slew_violator_nets] {
+  set net [$block findNet $net_name]
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] eq "CLOCK" || $driver eq "NULL" || [$net isDoNotTouch]} {
+    utl::warn FLW 914 "slew miss on $net_name ($pin_name) left to the tree or the port budget"
+    continue
+  }
+  lassign [[$driver getInst] getLocation] x y
+  insert_buffer -net $net_name -buffer_cell [get_full_name $slew_buffer] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name slew_buffer_$buffered -net_name slew_net_$buffered
+  puts "post_cts: slew_buffer_$buffered on $net_name, which drove $pin_name over the limit"
+  lappend treated $net_name slew_net_$buffered
+  incr buffered
+}
+if {$buffered} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  set left 0
+  foreach net_name [dict keys [slew_violator_nets]] {
+    if {$net_name in $treated} {
+      incr left
+    }
+  }
+  if {$left} {
+    report_check_types -max_slew -violators
+    utl::error FLW 915 "$left nets still miss their slew limit after buffering"
+  }
+}
+puts "post_cts: $buffered nets buffered for slew"
+
 # Give the upper levels of the tree double spacing
 # Only nets that drive other clock buffers get the rule, so the register pins stay easy to
 # reach. The width stays at the default because the kit's width table on M4 and M5 goes from
