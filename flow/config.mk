@@ -77,7 +77,7 @@ export PLACE_DENSITY = 0.60
 # Each hook is taken only when its script exists.
 export POST_FLOORPLAN_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_replace.tcl)
 export PRE_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)/slice_registers.tcl)
-export POST_GLOBAL_PLACE_TCL = $(wildcard $(FLOW_SCRIPTS)/scan_stitch.tcl)
+export POST_GLOBAL_PLACE_TCL = $(FLOW_LIB)/global_place.tcl
 
 # Routing layers
 # Signals stay on M1 to M7; M8 and M9 carry the power mesh only.
