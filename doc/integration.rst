@@ -1,61 +1,284 @@
-Integration notes
-=================
+Jute-RSG integration
+====================
 
-Jute-RSG is delivered as one hard block for the top level of the modem.
-This page lists what the top level must provide and what it receives.
+Jute-RSG is delivered to the modem's top level as one hard block,
+``jute_rsg``, of 222.912 x 148.770 um in ASAP7. It holds ten SRAMs and
+about 88,000 cells, runs on the single clock ``clk`` at 1.125 GHz, and
+takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
+and their behaviour are defined in the Jute-RSG interface, section Ports.
+This note gives what you need to place, feed, clock and time the block at
+the top level.
 
 Views
 -----
 
-``make views`` builds every hand-off view from the routed database:
+``make views`` builds every view from the final database of the flow into
+``build/views/``, and checks them. ``FLOW_VARIANT`` selects the flow's
+result and ``VIEWS_DIR`` another output folder. ``make views-checksums``
+prints the SHA-256 sums of the layout, netlist and parasitics.
 
-=================  ==================================================
-View               File
-=================  ==================================================
-Layout             ``build/views/jute_rsg.gds``
-Abstract           ``build/views/jute_rsg.lef``
-Timing, slow       ``build/views/jute_rsg_ss.lib`` (SS, 0.63 V, 100 C)
-Timing, fast       ``build/views/jute_rsg_ff.lib`` (FF, 0.77 V, 25 C)
-Netlist            ``build/views/jute_rsg.v``
-Parasitics         ``build/views/jute_rsg_ss.spef``, ``jute_rsg_ff.spef``
-Constraints        ``constraints/jute_rsg_func.sdc``, ``jute_rsg_shift.sdc``
-Slice sites        ``build/views/slice_sites.txt`` and the displacement report
-=================  ==================================================
+==================  ===============================================  =========
+View                File in ``build/views/``                         Committed
+==================  ===============================================  =========
+Layout              ``jute_rsg.gds``                                 no
+Abstract            ``jute_rsg.lef``                                 yes
+Timing, slow        ``jute_rsg_ss.lib`` (SS, 0.63 V, 100 C)          yes
+Timing, fast        ``jute_rsg_ff.lib`` (FF, 0.77 V, 0 C)            yes
+Netlist             ``jute_rsg.v``                                   no
+Parasitics          ``jute_rsg_ss.spef``, ``jute_rsg_ff.spef``       no
+Constraints         ``jute_rsg_func.sdc``, ``jute_rsg_shift.sdc``    yes
+Register slicing    ``slice_registers.tcl``,                         no
+                    ``jute_rsg_slice_sites.txt``
+Slice displacement  ``jute_rsg_slice_displacement.rpt``              yes
+Scan chains         ``jute_rsg_scan_chains.txt``                     yes
+==================  ===============================================  =========
 
-Each Liberty view is written in an OpenROAD session with only its own
-corner loaded. With both corners loaded, the fast view would receive the
-slow clock-to-output delays and hide hold misses at the top.
+The committed copies are kept under ``release/`` with the same names.
+They are those of the signed-off run, and sign-off compares them with the
+ones just built. The text views carry no dates, so a rebuild from the same
+database gives the same files. The layout is the
+flow's GDS as signed off, byte for byte.
+
+The views are checked as they are built, and ``make views`` fails when a
+check fails:
+
+- ``checks/lef_readback.log``: the abstract is read back against the GDS,
+  the database, the port table of the interface and the feed points of the
+  sign-off configuration (names, directions, layers, edges, size, supply
+  pins).
+- ``checks/liberty_ss.rpt`` and ``checks/liberty_ff.rpt``: every arc of
+  each timing model against flat timing of the block at that corner, with
+  the final parasitics and the same constraints, within 1 ps or 1%,
+  whichever is larger.
+- The slice displacement report fails when a sliced register lies more
+  than 2 um from its scripted site.
+- The chain list is traced in the database from each ``scan_out`` back to
+  its ``scan_in``, and must equal the flow's own list.
+
+``make views-bad`` runs these checks on broken inputs (a moved pin, a wider
+block, an eased setup arc, a shortened chain list and missing files), each
+of which must fail.
+
+Both parasitics files are the same extraction, because the kit has one set
+of extraction rules. The SRAM has a typical timing view only, so its
+timing inside both Liberty views is an estimate.
+
+Placement and keep-outs
+-----------------------
+
+The block stands at R0 with its origin at the lower-left corner. Its pins
+lie on three edges:
+
+=========  =====  =========================================================
+Edge       Layer  Pins
+=========  =====  =========================================================
+West       M4     ``rst_n``, ``s_axis_*``, ``stat_*``
+East       M4     ``m_axis_*``
+South      M5     ``clk`` at the south-west corner, ``scan_en``,
+                  ``test_mode`` and ``scan_in`` in the west half,
+                  ``scan_out`` in the east half
+=========  =====  =========================================================
+
+The abstract obstructs M1 to M7 over the whole outline, so your signals
+must route around the block. M8 and M9 carry the block's own mesh, and the
+abstract obstructs its straps there, so you can cross the block on M8 and
+M9 only between them. Keep your cells 2 um clear of the west, east and
+south edges, as the block keeps its own cells clear of its SRAM pins, so
+that every pin can be reached.
 
 Clock
 -----
 
-``clk`` enters on the south edge at the south-west corner and must be
-driven from the transmit clock spine by a buffer no stronger than
-BUFx8_ASAP7_75t_L. The port budgets (355 ps on the west edge, 400 ps on
-the east edge, 3.0 ns for scan ports in shift) count from the mean clock
-arrival at the block's registers. The top level must therefore balance
-its own tree to the block's insertion delay, which the Liberty views
-contain.
+``clk`` is driven from the transmit clock spine. The block's constraints
+assume a driver no stronger than BUFx8_ASAP7_75t_L. One tree inside the
+block reaches every register and SRAM. The Liberty views give its
+insertion, from the pin and without the driver, as the clock-tree paths
+of ``clk``: ``min_clock_tree_path`` is the earliest register and
+``max_clock_tree_path`` the latest. The Figures table gives both, with the
+mean over the registers, at SS and FF.
+
+Balance your tree so that the mean arrival at the block's registers
+equals the arrival at your own registers that exchange data with it. The
+port budgets below count from that mean. The block's mean is about 70 ps
+shorter at FF than at SS, so check your balance at both corners.
+
+Port budgets
+------------
+
+Each budget is the part of the period left outside the block. It counts
+from the mean clock arrival at the block's registers, and it is the same
+for inputs and outputs of an edge.
+
+======================  ===========================  ===========================
+Ports                   Setup budget outside         Hold (minimum port delay)
+======================  ===========================  ===========================
+West (func)             355 ps of 889 ps             0 ps
+East (func)             400 ps of 889 ps             0 ps
+Scan ports (shift)      3.0 ns of 10 ns              0 ps
+======================  ===========================  ===========================
+
+Inputs are assumed to be driven by BUFx4_ASAP7_75t_R. East outputs are
+assumed to see 10 fF, every other output 5 fF. The constraint views name
+the register nearest the mean arrival at SS and FF together as the
+``-reference_pin`` of every port delay, so you can read them without the
+sign-off scripts. The setup uncertainty is 27 ps and the hold uncertainty
+8 ps.
+
+Timing with the Liberty views
+-----------------------------
+
+The Liberty views come from ``write_timing_model``, each in a session with
+only its own corner loaded and from constraints without
+``set_driving_cell``, because the tool counts the clock port's driver into
+every arc. The arcs are nominal. They contain neither the 5% derates nor
+the uncertainty of the block's constraints, which you apply at the top
+level. Note the following where you rely on them:
+
+- A cell derate of the top level scales the clock-to-output arcs, but not
+  the setup and hold arcs of the inputs. Add the block's own derate share
+  (Figures) to your margins at the inputs, or time those paths flat.
+- Each output has one delay table, the latest path. A hold check at the
+  top level that reads it is optimistic by up to the amount in the Figures
+  table. Time hold into the top level's registers flat.
+- The output tables leave out the wire from each output buffer to its
+  pin. Where the buffer stands away from the pin, the arc is short by the
+  wire's delay, and the Liberty check fails on it (see Known gaps).
+
+Flat timing at the top level reads the netlist view and the parasitics of
+the corner, the latter with ``read_spef -path`` and the instance name. With
+data that changes at the block's mean clock arrival, and no delay of its
+own, the block's ports keep the hold margins of the Figures table. Your
+launch clock may therefore arrive that much later than the block's mean,
+plus your own clock-to-output and wire delay, before hold fails at a
+block input. Hold inside the block at FF leaves nothing to spare (Figures,
+a miss in run 010), so any loss in flat timing at the top level shows as a
+hold failure inside the block.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, on an M8 and M9 mesh. The
-top level must feed the mesh from its M9 straps at points on a pitch of
-40 um or less, each with a feed as wide as a bump pad (16 um). The static
-IR-drop limit of 2.5% per rail is shared between the levels, since their
-drops add, so the top level's own grid drop must be counted against it.
-Sign-off of the block uses exactly these feed points as its sources. With
-them, run 010 measured 2.48% (17.4 mV) on VDD and 1.81% on VSS at 93.2 mW,
-so the block leaves almost nothing of the 2.5% to the top level: a top-level
-grid that adds drop needs a finer feed pitch than 40 um.
+The block has one supply pair on an M8 and M9 mesh of 1.6 um straps at a
+20 um pitch. You feed it at points on its M9 straps, 40 um apart, each
+with a feed as wide as a pad (16 um). The abstract gives exactly these
+feeds as the pins of VDD and VSS: 24 shapes of 1.6 x 16 um on M9 for each
+net, on the VDD straps at x = 15.54 + 40 n um and the VSS straps at x =
+5.54 + 40 n um, centred at y = 13.17 + 40 m um. Sign-off of the block uses
+the same points as its sources (``signoff/jute_rsg.toml``, table power).
+
+The static IR-drop limit of 2.5% per rail (17.5 mV at 0.7 V) is shared
+between the block and the top level, since their drops add. The block's
+drop is measured at the workload's power, with each of the ten SRAMs taken
+at 3 mW, the specification's assumption. What the
+block leaves to the top level's grid is in the Figures table. If your
+grid drops more than that, feed the block at a finer pitch.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low, so you must drive it from a
+register or a reset synchronizer on ``clk``. It must stay low for at least
+four ``clk`` cycles. The behaviour around reset, and the first cycle in
+which a transfer can take place, are given in the Jute-RSG interface,
+section Reset. SRAM contents survive a reset, but a twiddle set must be
+loaded again after every reset.
 
 Test
 ----
 
-Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. Hold
-``test_mode`` high and ``scan_en`` high to shift at up to 100 MHz. The
-kit's scan flops have only an inverted output, so the data at
-``scan_out[i]`` is inverted once for every flop of chain i; the chain
-lengths are listed in ``build/views/scan_chains.txt``. In functional
-operation both ``scan_en`` and ``test_mode`` must be held low.
+Sixteen scan chains run from ``scan_in[i]`` to ``scan_out[i]``. To shift,
+hold ``test_mode`` and ``scan_en`` high and clock ``clk`` at up to
+100 MHz. ``test_mode`` also holds the SRAM enables off. In functional
+operation both must be held low. The kit's scan flop has only an
+inverted output, so a chain inverts its data once for every flop in it.
+``jute_rsg_scan_chains.txt`` lists each chain's flops in shift order and
+states for each chain whether ``scan_out`` is inverted (Figures). Every
+chain ends on a flop with a synchronous reset, so ``scan_out`` is known
+after a functional reset.
+
+Figures
+-------
+
+The figures come from the check reports of ``make views`` and from
+sign-off. The release column is filled from the signed-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 18 26 16
+
+   * - Figure
+     - Limit
+     - Run 010
+     - Release run
+   * - Clock arrival at SS: earliest, mean and latest register (nominal)
+     - 350 ps, latest
+     - 209.1, 232.2 and 275.4 ps
+     - run NNN
+   * - Clock arrival at FF: earliest, mean and latest register (nominal)
+     - 350 ps, latest
+     - 143.8, 163.0 and 202.5 ps
+     - run NNN
+   * - Derate share that the input arcs leave out, SS and FF
+     - none
+     - up to 31.1 and 19.4 ps
+     - run NNN
+   * - Output tables above the flat minimum delay, SS and FF
+     - none
+     - up to 27.6 and 14.2 ps
+     - run NNN
+   * - Hold margin at the functional inputs, SS and FF
+     - 0 ps
+     - 66.1 ps (``rst_n``) and 21.8 ps (``s_axis_tdata``)
+     - run NNN
+   * - Hold margin at the functional outputs, SS and FF
+     - 0 ps
+     - 78.7 and 34.3 ps (``m_axis_tdata``)
+     - run NNN
+   * - Hold margin at the scan ports in mode func, inputs and outputs, FF
+     - 0 ps
+     - 19.9 and 32.5 ps
+     - run NNN
+   * - Output wire left out of the Liberty, SS and FF (``s_axis_tready``)
+     - 1 ps or 1%
+     - 21.8 and 13.5 ps
+     - run NNN
+   * - Hold slack inside the block, FF
+     - 0 ps
+     - -3.7 ps
+     - run NNN
+   * - Static IR drop, VDD and VSS
+     - 2.5% (17.5 mV)
+     - 2.48% (17.4 mV) and 1.81% (12.7 mV)
+     - run NNN
+   * - IR drop left to the top level, VDD and VSS
+     - share of 2.5%
+     - 0.02% and 0.69%
+     - run NNN
+   * - Power at TT, workload run
+     - none
+     - 93.2 mW
+     - run NNN
+   * - Scan chains: flops and output
+     - 16 chains
+     - 0 and 1: 566, not inverted; 2 to 15: 565, inverted
+     - run NNN
+   * - Sliced registers more than 2 um from their sites
+     - 0
+     - 0 of 2,586
+     - run NNN
+
+Known gaps
+----------
+
+- The output buffers of ``s_axis_tready`` and of several ``m_axis`` bits
+  stand up to 70 um from their pins, and ``write_timing_model`` leaves
+  that wire out of the output tables. The Liberty check fails on those
+  arcs until the flow places every port buffer at its pin.
+- The Liberty arcs hold no derate and no uncertainty, and each output has
+  one delay table, so hold across the boundary must be timed flat.
+- The Liberty views cover mode func only, where ``scan_en`` and
+  ``test_mode`` are held low and have no arcs. Mode shift is timed flat
+  with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
+- The SRAM has a typical view only, so its timing and power are
+  estimates, and sign-off puts a 10% derate on it.
+- The block is not signed off. The misses of the last run stand in
+  ``signoff/pending``, the hold miss at FF among them.
