@@ -81,7 +81,10 @@ foreach entry $::sram_clock_pins {
     }
   }
 
-  # Place the buffer beside the pin, outside the macro's halo
+  # Place the buffer in the channel beside the pin, outside the macro's halo
+  # The clock pin sits at the macro's outer end, where the channel's grid is weakest: in
+  # run 013 the buffers there dropped VDD by up to 17 mV. At the macro's middle height the
+  # channel lies between M8 straps of both nets, and the pin is about 20 um of wire away.
   set macro_box [$macro getBBox]
   set gap [expr {3 * $dbu}]
   if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
@@ -89,9 +92,10 @@ foreach entry $::sram_clock_pins {
   } else {
     set x [expr {[$macro_box xMax] + $gap}]
   }
+  set y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
   set name sram_clock_buffer_$index
   set buffer [odb::dbInst_create $block $buffer_master $name]
-  $buffer setLocation $x $pin_y
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
@@ -108,6 +112,47 @@ foreach entry $::sram_clock_pins {
   incr index
 }
 global_connect
+
+# Move the tree's buffers out of the channels between facing SRAMs
+# Each channel has one strap of each net on M5 and M7, and in run 013 a BUFx12f tree buffer
+# and a dummy load in the mouth of one dropped VDD by 19 mV (2.7%). The soft blockages keep
+# out global placement only, so the tree's cells are moved into the open rows beyond the
+# channel's end, where detailed placement legalizes them.
+set mouth [expr {7 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set channels {}
+foreach left $macros {
+  foreach right $macros {
+    set gap [expr {[$right xMin] - [$left xMax]}]
+    if {[$right yMin] == [$left yMin] && $gap > 0 && $gap <= 12 * $dbu} {
+      lappend channels [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+    }
+  }
+}
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+set moved 0
+foreach inst [$block getInsts] {
+  if {![regexp {^(clkbuf_|clkload|delaybuf_)} [$inst getName]]} continue
+  lassign [$inst getLocation] x y
+  foreach channel $channels {
+    lassign $channel left bottom right top
+    if {$x + [[$inst getMaster] getWidth] <= $left || $x >= $right || $y >= $top || $y < $bottom} continue
+    if {$bottom > $core_middle} {
+      set y [expr {$bottom - $mouth - [[$inst getMaster] getHeight]}]
+    } else {
+      set y [expr {$top + $mouth}]
+    }
+    $inst setLocation $x $y
+    puts "post_cts: [$inst getName] moved out of the channel to y = [expr {$y / double($dbu)}] um"
+    incr moved
+  }
+}
+puts "post_cts: $moved tree cells moved out of the SRAM channels"
 
 # Read the constraints again on the built tree
 # The port budgets now count from the mean arrival of the tree. SDC_FILE is unset in this
