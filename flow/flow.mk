@@ -37,7 +37,7 @@ GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_
   $(FLOW_DIR)/lib/global_place.tcl
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
-ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl
+ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/hold_eco.tcl
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
@@ -134,19 +134,25 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# Timing ECO on the routed database: repair on extracted parasitics, route the touched nets
-# It reads the routed and filled 5_3_fillcell.odb, which it never changes, and its result
+# ECOs on the routed database
+# eco.tcl repairs setup by flavour swaps on the extracted parasitics, which keeps every wire.
+# hold_eco.tcl then splits the nets over their slew limit and repairs hold with buffers,
+# places only the new cells and routes only the nets whose pins changed. Both read the
+# routed and filled 5_3_fillcell.odb or its successor and write new databases; the last
 # replaces 5_route.odb, which the finish stage reads.
 ECO_SETUP_MARGIN ?= 5
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	@echo "flow: timing ECO"
-	rm -f $(FLOW_RESULTS)/5_4_eco*
+	rm -f $(FLOW_RESULTS)/5_4_eco* $(FLOW_RESULTS)/5_5_hold*
 	$(ORFS) vars
 	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/eco.tcl \
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_4_eco.log'
-	cp $(FLOW_RESULTS)/5_4_eco.odb $(FLOW_RESULTS)/5_route.odb
+	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold.log'
+	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
 # Final report, database, DEF and GDS
