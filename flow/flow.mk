@@ -139,7 +139,8 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.
 # hold_eco.tcl then splits the nets over their slew limit and repairs hold with buffers,
 # places only the new cells and routes only the nets whose pins changed. Both read the
 # routed and filled 5_3_fillcell.odb or its successor and write new databases; the last
-# replaces 5_route.odb, which the finish stage reads.
+# replaces 5_route.odb, which the finish stage reads. A hold ECO that ends with a violation
+# against a net it kept runs once more, with that net routed again.
 ECO_SETUP_MARGIN ?= 5
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
@@ -151,7 +152,11 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_4_eco.log'
 	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
 	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
-	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold.log'
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold.log' || \
+	{ test -s $(FLOW_RESULTS)/5_5_hold_release.txt && \
+	  bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold_retry.log'; }
 	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

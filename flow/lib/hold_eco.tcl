@@ -25,6 +25,7 @@
 #                          the slowest buffer outside DONT_USE_CELLS)
 #   HOLD_ECO_DRT_ROUNDS    detailed-route runs at most (3)
 #   HOLD_ECO_DRT_END_ITER  iterations of each run (DETAILED_ROUTE_END_ITERATION)
+#   HOLD_ECO_RELEASE_PINS  largest held net that may be routed again beside a new cell (8)
 #   HOLD_ECO_REPAIR_TIMING 0 leaves every endpoint to the delay cells (1)
 #   HOLD_ECO_REMEASURE_BUDGETS  0 reads 5_route.sdc and keeps its port budgets (1)
 #   HOLD_ECO_STOP_AFTER_PLACE  1 ends the stage after placement, writing nothing
@@ -265,6 +266,10 @@ foreach net_name [dict keys $split_nets] {
   }
   set loads [lsort -real -decreasing -index 0 $loads]
   set far [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]]
+  if {[llength $far] == 0} {
+    say "slew: $net_name has [llength $loads] load, which no split helps"
+    continue
+  }
   set pins {}
   set sum_x 0
   set sum_y 0
@@ -679,18 +684,41 @@ say "nets held as special for the detailed route: [dict size $held] ([elapsed])"
 # needs, and the router, unable to move it, then ends with a short (pass3: buffer_wdata[76]
 # over hold24407). Releasing every net on M2 over the new cells (97 nets) doubled the pins
 # that the router's pin access took on (to 183,000) and its memory (to 15 GB).
-# Clock nets stay as they are, so that the tree's skew does not change.
+# Clock nets stay as they are, so that the tree's skew does not change, and so do nets of
+# more than HOLD_ECO_RELEASE_PINS pins (8): on pass3 the router's pin access took on 110,000
+# more pins and its memory passed 18 GB once some 20 nets of 15 to 70 pins (scan enables,
+# repair buffers' fanouts) were among those routed again, though they had only 1,021 pins.
 # Holding must be settled before the first detailed_route: a net released for a second
 # one in the same session stops the router with DRT-0218 (guide not connected), though
 # the same guides route in a fresh session. The router keeps its design between runs.
+set release_pins [env_or HOLD_ECO_RELEASE_PINS 8]
 set released {}
 set kept_clocks {}
+set kept_large {}
 foreach net [lsort -unique $crossing] {
   if {[$net getSigType] eq "CLOCK"} {
     lappend kept_clocks [$net getName]
+  } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > $release_pins} {
+    lappend kept_large [$net getName]
   } else {
     lappend released $net
   }
+}
+# Release the held nets that a failed attempt of this stage named
+# The router cannot clear an end-of-line or spacing violation against a held net, so the
+# stage writes those nets to 5_5_hold_release.txt before it fails, and the flow runs it once
+# more with them routed again from the start.
+set release_file $::env(RESULTS_DIR)/5_5_hold_release.txt
+if {[file exists $release_file]} {
+  set stream [open $release_file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [dict exists $held $net] && $net ni $released} {
+      lappend released $net
+    }
+  }
+  close $stream
+  say "held nets named by the previous attempt, routed again: [llength $released] in all"
 }
 set names {}
 foreach net $released {
@@ -698,7 +726,7 @@ foreach net $released {
   release_net $net 0
 }
 say "held nets with shapes on M1 over a new cell or on M2 over its pins, routed again: [llength $released]\
-  (clock nets there, kept: [llength $kept_clocks])"
+  (kept: [llength $kept_clocks] clock nets, [llength $kept_large] of more than $release_pins pins)"
 if {[llength $names]} {
   say "  [join $names {, }]"
 }
@@ -839,6 +867,9 @@ say "held nets given back their wires: wired nets [lindex $held_after 0], wire e
   [lindex $held_after 1] (before holding [lindex $held_before 0] and [lindex $held_before 1],\
   then [llength $released] released and [dict size $changed_nets] changed nets routed)"
 if {[llength $blocking]} {
+  set stream [open $release_file a]
+  puts $stream [join $blocking "\n"]
+  close $stream
   utl::error FLW 948 "hold_eco: detailed route left violations against held nets, which a\
     second run cannot release: [join $blocking {, }] ($drc_report)"
 }
