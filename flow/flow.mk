@@ -38,6 +38,7 @@ GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
 ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/hold_eco.tcl
+CLEAN_INPUTS = $(FLOW_DIR)/lib/route_clean.tcl
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
@@ -61,9 +62,10 @@ $(eval $(call stage_key,cts,$(CTS_INPUTS),place,$(FLOW_RESULTS)/4_cts.odb))
 $(eval $(call stage_key,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(FLOW_RESULTS)/5_1_grt.odb))
 $(eval $(call stage_key,route,,global_route,$(FLOW_RESULTS)/5_route.odb))
 $(eval $(call stage_key,eco,$(ECO_INPUTS),route,$(FLOW_RESULTS)/5_4_eco.odb))
-$(eval $(call stage_key,finish,$(FINISH_INPUTS),eco,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call stage_key,route_clean,$(CLEAN_INPUTS),eco,$(FLOW_RESULTS)/5_6_route.odb))
+$(eval $(call stage_key,finish,$(FINISH_INPUTS),route_clean,$(FLOW_RESULTS)/6_final.gds))
 
-.PHONY: synth floorplan global_place place cts global_route route eco finish FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco route_clean finish FORCE
 FORCE:
 
 # Synthesis
@@ -160,9 +162,22 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
+# Detailed route over the ECO's wiring, with every net free
+route_clean: $(FLOW_STAMPS)/route_clean.done
+$(FLOW_STAMPS)/route_clean.done: $(FLOW_STAMPS)/route_clean.key $(FLOW_STAMPS)/eco.done
+	@echo "flow: detailed route after the ECO"
+	rm -f $(FLOW_RESULTS)/5_6_route*
+	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
+	$(ORFS) vars
+	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/route_clean.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_6_route.log'
+	cp $(FLOW_RESULTS)/5_6_route.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # Final report, database, DEF and GDS
 finish: $(FLOW_STAMPS)/finish.done
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/eco.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/route_clean.done
 	@echo "flow: finish"
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-finish
