@@ -161,7 +161,7 @@ Results on the routed layout
 ----------------------------
 
 The findings whose cover is a run on the routed layout, with the figures of
-the latest full pass (see ``runs/``):
+the closing run, run 015 (see ``runs/``):
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +172,23 @@ the latest full pass (see ``runs/``):
      - Run
    * - DR-3, R-1
      - Mode shift times every chain link: hold at FF in mode shift
-       -3.7 ps on the 6 endpoints that also miss in mode func (the worst a scan link), a listed miss; the scan shift simulation passes through all 16
-       chains of the final netlist.
-     - Run 010, ``signoff run`` and ``make own-checks``
+       +1.0 ps, the same as in mode func, after the hold ECO mended the
+       links from the ungated tree into gated leaves. The scan shift
+       simulation passes through all 16 chains of the final netlist.
+     - Run 015, ``make signoff`` (slack, and ``make own-checks``)
+   * - Timing every chain link in shift
+     - Mode shift holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
+       every link is timed: 27,965 endpoints in mode shift against
+       18,952 in mode func, none unclocked, and setup at SS in mode shift
+       +6.47 ns at the 10 ns shift period.
+     - Run 015, ``make signoff`` (slack, constrained)
    * - DR-5
      - One tree from the pin, SRAM clock pins on the register tree:
-       insertion 298.4 ps and skew 57.6 ps at SS, 216.3 ps and 54.8 ps at FF, by the project's clock
-       script with the flow's extraction.
-     - Run 010, ``make own-checks``
+       insertion 317.8 ps and skew 72.8 ps at SS, 235.0 ps and 70.8 ps at FF, by the project's clock script with the flow's extraction.
+       Every clock pin is within 60 ps of slew at TT (worst 47.7 ps).
+     - Run 015, ``make own-checks``
    * - DR-9
      - Static drop with the 72 feed points a net at a 40 um pitch:
-       VDD 2.48% (17.4 mV) and VSS 1.81% (12.7 mV) at 93.2 mW, within 2.5%, after M7 straps were set at a 10 um pitch (run 008, at 20 um: VDD 2.73%).
-     - Run 010, ``signoff run`` (ir)
+       VDD 2.21% (15.4 mV) and VSS 1.57% (11.0 mV) at 92.5 mW, within 2.5%. Run 010 had 2.48% on VDD in
+       the SRAM channels, now kept free of logic and of the tree's cells.
+     - Run 015, ``make signoff`` (ir)

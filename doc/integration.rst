@@ -141,8 +141,7 @@ level. Note the following where you rely on them:
   top level that reads it is optimistic by up to the amount in the Figures
   table. Time hold into the top level's registers flat.
 - The output tables leave out the wire from each output buffer to its
-  pin. Where the buffer stands away from the pin, the arc is short by the
-  wire's delay, and the Liberty check fails on it (see Known gaps).
+  pin, which the flow keeps to a few microns (see Known gaps).
 
 Flat timing at the top level reads the netlist view and the parasitics of
 the corner, the latter with ``read_spef -path`` and the instance name. With
@@ -150,9 +149,8 @@ data that changes at the block's mean clock arrival, and no delay of its
 own, the block's ports keep the hold margins of the Figures table. Your
 launch clock may therefore arrive that much later than the block's mean,
 plus your own clock-to-output and wire delay, before hold fails at a
-block input. Hold inside the block at FF leaves nothing to spare (Figures,
-a miss in run 010), so any loss in flat timing at the top level shows as a
-hold failure inside the block.
+block input. Hold inside the block at FF has little to spare (Figures), so a loss in
+flat timing at the top level can show as a hold failure inside the block.
 
 Power
 -----
@@ -198,81 +196,66 @@ after a functional reset.
 Figures
 -------
 
-The figures come from the check reports of ``make views`` and from
-sign-off. The release column is filled from the signed-off run.
+The figures come from the check reports of ``make views`` and from the
+sign-off of the closing run, run 015.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 18 26 16
+   :widths: 44 20 36
 
    * - Figure
      - Limit
-     - Run 010
-     - Release run
+     - Run 015
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 209.1, 232.2 and 275.4 ps
-     - run NNN
+     - 212.8, 239.7 and 293.4 ps
    * - Clock arrival at FF: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 143.8, 163.0 and 202.5 ps
-     - run NNN
+     - 146.3, 168.1 and 220.1 ps
    * - Derate share that the input arcs leave out, SS and FF
      - none
-     - up to 31.1 and 19.4 ps
-     - run NNN
+     - up to 31.7 and 20.0 ps
    * - Output tables above the flat minimum delay, SS and FF
      - none
-     - up to 27.6 and 14.2 ps
-     - run NNN
+     - up to 26.8 and 13.5 ps
+   * - Liberty arcs against flat timing, worst difference, SS and FF
+     - 1 ps or 1%
+     - 1.20 ps and 0.82 ps, over 566 arcs each
    * - Hold margin at the functional inputs, SS and FF
      - 0 ps
-     - 66.1 ps (``rst_n``) and 21.8 ps (``s_axis_tdata``)
-     - run NNN
+     - 72.4 ps (``s_axis_tvalid``) and 19.7 ps (``s_axis_tdata``)
    * - Hold margin at the functional outputs, SS and FF
      - 0 ps
-     - 78.7 and 34.3 ps (``m_axis_tdata``)
-     - run NNN
+     - 83.4 and 41.0 ps (``m_axis_tdata``)
    * - Hold margin at the scan ports in mode func, inputs and outputs, FF
      - 0 ps
-     - 19.9 and 32.5 ps
-     - run NNN
-   * - Output wire left out of the Liberty, SS and FF (``s_axis_tready``)
-     - 1 ps or 1%
-     - 21.8 and 13.5 ps
-     - run NNN
+     - 21.3 and 51.9 ps
    * - Hold slack inside the block, FF
      - 0 ps
-     - -3.7 ps
-     - run NNN
+     - +1.0 ps (an SRAM data input)
    * - Static IR drop, VDD and VSS
      - 2.5% (17.5 mV)
-     - 2.48% (17.4 mV) and 1.81% (12.7 mV)
-     - run NNN
+     - 2.21% (15.4 mV) and 1.57% (11.0 mV)
    * - IR drop left to the top level, VDD and VSS
      - share of 2.5%
-     - 0.02% and 0.69%
-     - run NNN
+     - 0.29% and 0.93%
    * - Power at TT, workload run
      - none
-     - 93.2 mW
-     - run NNN
+     - 92.5 mW
    * - Scan chains: flops and output
      - 16 chains
-     - 0 and 1: 566, not inverted; 2 to 15: 565, inverted
-     - run NNN
+     - 0 to 7: 564, not inverted; 8 to 15: 563, inverted
    * - Sliced registers more than 2 um from their sites
      - 0
-     - 0 of 2,586
-     - run NNN
+     - 0 of 2,586 (largest 0.000 um)
 
 Known gaps
 ----------
 
-- The output buffers of ``s_axis_tready`` and of several ``m_axis`` bits
-  stand up to 70 um from their pins, and ``write_timing_model`` leaves
-  that wire out of the output tables. The Liberty check fails on those
-  arcs until the flow places every port buffer at its pin.
+- ``write_timing_model`` leaves out the wire from each output buffer to
+  its pin. The flow places every output buffer at its pin, so that wire
+  is a few microns and the output arcs stay within the Liberty check's
+  tolerance.
 - The Liberty arcs hold no derate and no uncertainty, and each output has
   one delay table, so hold across the boundary must be timed flat.
 - The Liberty views cover mode func only, where ``scan_en`` and
@@ -280,5 +263,5 @@ Known gaps
   with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
 - The SRAM has a typical view only, so its timing and power are
   estimates, and sign-off puts a 10% derate on it.
-- The block is not signed off. The misses of the last run stand in
-  ``signoff/pending``, the hold miss at FF among them.
+- Hold inside the block at FF is +1.0 ps at an SRAM data input, whose
+  timing view is typical only.

@@ -21,6 +21,9 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 010   00d7d38  2       GDS, sign-off        +3.9      0         -3.7       0         0      33,162.6 um2 die
 011   9162338  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 012   bb0e570  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+013   49f1503  2       GDS, part sign-off   +4.5      0         -0.2       0         0      33,162.6 um2 die
+014   cccc6f3  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+015   eb91170  2       GDS, sign-off        +3.5      0         +1.0       0         0      33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -49,3 +52,15 @@ detailed route shared the machine.
 
 Run 012 is the CI flow on a clean clone of commit bb0e570, which records run 010: everything
 of run 011 passes again, in 990 s, with the machine otherwise idle.
+
+Run 013 is a trial pass of the fixes for run 010's misses, with sign-off of the checks they
+touch (``013_trial_pass.rst``). It showed a new slew miss after routing and a worse IR drop at
+clock cells in the SRAM channels, both fixed for run 015.
+
+Run 014 is the CI flow on a clean clone of commit cccc6f3, the first with the hold ECO and
+with the output buffers placed at their pins: everything of run 012 passes again, in 1,184 s
+(the floorplan check: 52.5% at the floorplan, 16 chains of 563 to 564 flops over 9,016
+flops), while run 015's hold ECO shared the machine.
+
+Run 015 is the closing run, ``make signoff`` on a clean checkout (``015_closing_run.rst``). It
+ended SIGNOFF PASS in both modes, and every own check passed on its database.
