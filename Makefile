@@ -10,7 +10,7 @@ SIGNOFF_OUT := build/signoff
 include flow/flow.mk
 include flow/views.mk
 
-.PHONY: all model cases sim bench mutants coverage early check-floorplan four-state scan-shift ci signoff clean
+.PHONY: all model cases sim bench mutants coverage early check-floorplan four-state scan-shift ci signoff release clean
 
 all: place
 
@@ -111,12 +111,19 @@ utilization:
 # Everything CI runs
 ci: model bench mutants coverage early check-floorplan
 
-# Full sign-off: the flow to GDS, signoff's every check in both modes, then the own checks
-# Every own check runs even when one fails (make -k), and any failure fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
-signoff: finish
+# Full sign-off: the flow to GDS and the hand-off views, signoff's every check in both modes,
+# then the own checks. The views come first, since sign-off compares the committed ones under
+# release/ with them. Every own check runs even when one fails (make -k), and any failure fails
+# the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory -k own-checks
+
+# The release: sign-off with its release bars (nothing may be open), then the checksums of the
+# large views for the README's release section
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory views-checksums
 
 clean:
 	rm -rf build/flow build/signoff build/model

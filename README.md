@@ -78,9 +78,10 @@ Open:
 - Nothing in `signoff/pending`. Hold at FF keeps only +1.0 ps inside the block (an SRAM data input, whose timing view is typical only), short of the hold ECO's 6 ps aim; the ports keep at least +19.7 ps.
 - The cell count, 85,080 placed cells, against the estimate of about 50,000.
 - The low-PAPR table contents (below).
-- The hand-off views are built by `make views` and checked, but release 1.0
-  is not made: the views are not yet committed under a release folder or
-  compared by sign-off, and `signoff run --release` has not run.
+- Release 1.0: the small hand-off views are committed under `release/`
+  and sign-off's `rebuilt` check compares them with the ones `make views`
+  builds; `make release` (sign-off with `--release`) has not yet run from a
+  clean checkout.
 - `duplicates` finds the real and imaginary compression trees of the
   multiplier lanes and about 40 lines of stimulus shared by the four-state
   bench and the main bench. Neither is refactored: the RTL is frozen, and a
@@ -103,7 +104,8 @@ pattern from `model/make_table_rom.py`, not the standard's values.
 | `make place` | Synthesis, floorplan, global and detailed placement |
 | `make finish` | Everything to GDS: clock tree, global and detailed route, the routed-database ECOs, fill, final database |
 | `make own-checks` | The project's own checks on the final database (clock insertion, skew and pin slew, Vt share, slicing, utilization, four-state, scan shift) |
-| `make signoff` | `make finish`, then `signoff run` in every mode and corner, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make finish` and `make views`, then `signoff run` in every mode and corner, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | `make signoff SIGNOFF_FLAGS=--release` (the release bars: nothing may be open), then `make views-checksums` |
 | `make views` | Hand-off views from the final database and their checks (`doc/integration.rst`); `make views-checksums` prints the checksums of the large views, `make views-bad` runs the checks on broken inputs |
 | `make final_picture` | A picture of the routed layout |
 | `make ci` | What CI runs: model, bench, mutants, coverage, global placement, early sign-off, floorplan check |
