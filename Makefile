@@ -125,5 +125,15 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release $(SIGNOFF_FLAGS)"
 	$(MAKE) --no-print-directory views-checksums
 
+# Short report excerpts of a finished run for runs/excerpts/, e.g. make excerpts RUN=016 COMMIT=b1549f8,
+# and the excerpt script on broken inputs
+.PHONY: excerpts excerpts-bad
+excerpts:
+	@test -n "$(RUN)" -a -n "$(COMMIT)" || { echo "excerpts: set RUN and COMMIT"; exit 1; }
+	$(PYTHON) scripts/run_excerpts.py --run $(RUN) --commit $(COMMIT) --build build --variant $(FLOW_VARIANT) --out runs/excerpts
+
+excerpts-bad:
+	EXCERPT_BUILD=build EXCERPT_VARIANT=$(FLOW_VARIANT) bash tests/run_excerpts_bad.sh
+
 clean:
 	rm -rf build/flow build/signoff build/model

@@ -37,7 +37,9 @@ The committed copies are kept under ``release/`` with the same names.
 They are those of the signed-off run, and sign-off compares them with the
 ones just built. The text views carry no dates, so a rebuild from the same
 database gives the same files. The layout is the
-flow's GDS as signed off, byte for byte.
+flow's GDS as signed off, with only the dates of its library and
+structure records set to zero (``scripts/gds_dates.py``), so that every
+build of the same database gives the same checksum.
 
 The views are checked as they are built, and ``make views`` fails when a
 check fails:

@@ -29,10 +29,11 @@ VIEWS_CHECK_LOGS := lef_readback.log liberty_ss.rpt liberty_ff.rpt
 views: $(addprefix $(VIEWS_OUT)/,$(VIEWS_TEXT) $(VIEWS_LARGE) $(VIEWS_OTHER)) $(addprefix $(VIEWS_CHECKS)/,$(VIEWS_CHECK_LOGS))
 	@echo "views: every view is in $(VIEWS_OUT), and its checks passed"
 
-# Copy the layout, the slicing script and its sites
-$(VIEWS_OUT)/jute_rsg.gds: $(VIEWS_RESULTS)/6_final.gds
+# Copy the layout with its record dates set to zero, so that its checksum is the same on every
+# build of the same database; then the slicing script and its sites
+$(VIEWS_OUT)/jute_rsg.gds: $(VIEWS_RESULTS)/6_final.gds $(VIEWS_PROJECT_DIR)/scripts/gds_dates.py
 	mkdir -p $(@D)
-	cp $< $@
+	python3 $(VIEWS_PROJECT_DIR)/scripts/gds_dates.py $< $@
 
 $(VIEWS_OUT)/jute_rsg_slice_sites.txt: $(VIEWS_RESULTS)/slice_sites.txt
 	mkdir -p $(@D)

@@ -104,6 +104,12 @@ SLICE_DB=$database SLICE_SITES=$work/missing_sites.txt SLICE_REPORT=$work/slice.
     openroad -no_init -no_splash -exit scripts/slice_report.tcl > "$work/slice.log" 2>&1
 expect_failure "slice_report, missing sites" "FAIL, cannot read" "$work/slice.log" $?
 
+# Cut the layout inside a record
+echo "views_bad: zeroing the dates of a cut layout"
+head -c 1000001 "$results/6_final.gds" > "$work/cut.gds"
+python3 scripts/gds_dates.py "$work/cut.gds" "$work/cut_dated.gds" > "$work/gds_cut.log" 2>&1
+expect_failure "gds_dates, cut layout" "FAIL, .*(record|ENDLIB)" "$work/gds_cut.log" $?
+
 # Build the views from a flow result that does not exist
 echo "views_bad: make views from a missing database"
 make --no-print-directory views VIEWS_RESULTS="$work/none" VIEWS_DIR="$work/none_views" > "$work/make.log" 2>&1
