@@ -157,38 +157,94 @@ Findings
        that tready is low while the packet unit is in reset, and a word in
        the first cycle that tready allows).
 
-Results on the routed layout
-----------------------------
+Final state at release 1.0
+--------------------------
 
-The findings whose cover is a run on the routed layout, with the figures of
-the closing run, run 015 (see ``runs/``):
+Every finding is closed. The runs are described in ``runs/``:
+
+- Run 016 is the release run: ``make release`` on a clean checkout. It
+  runs the flow to GDS, the views, ``signoff run --release`` in both modes
+  and ``make own-checks``.
+- Run 017 is the CI flow (``make ci``) on a clean clone of commit b1549f8,
+  whose model, bench, floorplan and early sign-off inputs are those of the
+  release.
+The bench runs named below ran inside sign-off's bench check of run 016, on
+the RTL, and again on the synthesised netlist in its gate-level check, from
+four starting states.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 50 40
+   :widths: 10 14 76
 
    * - Id
-     - Result
-     - Run
-   * - DR-3, R-1
-     - Mode shift times every chain link: hold at FF in mode shift
-       +1.0 ps, the same as in mode func, after the hold ECO mended the
-       links from the ungated tree into gated leaves. The scan shift
-       simulation passes through all 16 chains of the final netlist.
-     - Run 015, ``make signoff`` (slack, and ``make own-checks``)
-   * - Timing every chain link in shift
-     - Mode shift holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
-       every link is timed: 27,965 endpoints in mode shift against
-       18,952 in mode func, none unclocked, and setup at SS in mode shift
-       +6.47 ns at the 10 ns shift period.
-     - Run 015, ``make signoff`` (slack, constrained)
+     - Final state
+     - Test or run, and result
+   * - DR-1
+     - Closed
+     - Bench run ``reset`` passes (run 016, bench and gate-level checks).
+   * - DR-2
+     - Closed
+     - Bench runs ``format`` and ``sweep`` pass, every beat of every length
+       compared with the model (run 016).
+   * - DR-3
+     - Closed
+     - Hold at FF in mode shift +1.0 ps, the same as in mode func,
+       after the hold ECO mended the links from the ungated tree into gated
+       leaves; the scan shift simulation passes through all 16 chains of the
+       final netlist (run 016, sign-off slack and ``make own-checks``).
+   * - DR-4
+     - Closed
+     - Bench run ``binding`` passes (run 016).
    * - DR-5
-     - One tree from the pin, SRAM clock pins on the register tree:
-       insertion 317.8 ps and skew 72.8 ps at SS, 235.0 ps and 70.8 ps at FF, by the project's clock script with the flow's extraction.
-       Every clock pin is within 60 ps of slew at TT (worst 47.7 ps).
-     - Run 015, ``make own-checks``
+     - Closed
+     - One tree from the pin with the SRAM clock pins on the register tree:
+       insertion 317.8 ps and skew 72.8 ps at SS, 235.0 ps and
+       70.8 ps at FF, and every clock pin within 60 ps of slew at TT
+       (worst 47.7 ps), by the project's clock script with the flow's
+       extraction (run 016, ``make own-checks``). Sign-off's clocks check
+       passes (latency 249 ps, skew 54.4 ps, clock-pin slew 39.7 ps at
+       TT).
+   * - DR-6
+     - Closed
+     - The schedule model's cycle counts for all 53 lengths (``make model``,
+       run 017); bench figures ``pilot_cycles_1620`` and
+       ``pilot_cycles_max`` both 6,139 cycles, against 8,000 (run 016).
+   * - DR-7
+     - Closed
+     - The schedule model's loop count, 15 cycles for radix 5 at LANES = 2
+       (``make model``, run 017); the RTL loop assertion holds in every bench
+       run (run 016).
+   * - DR-8
+     - Closed
+     - The schedule model's proof of a conflict-free, whole-word schedule
+       for all 53 lengths (``make model``, run 017); the RTL bank assertion
+       and bench run ``sweep`` (run 016).
    * - DR-9
-     - Static drop with the 72 feed points a net at a 40 um pitch:
-       VDD 2.21% (15.4 mV) and VSS 1.57% (11.0 mV) at 92.5 mW, within 2.5%. Run 010 had 2.48% on VDD in
-       the SRAM channels, now kept free of logic and of the tree's cells.
-     - Run 015, ``make signoff`` (ir)
+     - Closed
+     - Static drop with 72 feed points a net at a 40 um pitch on M9: VDD
+       2.21% (15.4 mV) and VSS 1.57% (11.0 mV) at 92.5 mW, within 2.5% (run 016,
+       sign-off ir).
+   * - DR-10
+     - Closed
+     - Bench figure ``pilot_cycles_max`` over every length: 6,139 cycles,
+       the same as at M = 1,620 (run 016).
+   * - DR-11
+     - Closed
+     - The floorplan check (macro orientation and pin sides) passes in CI
+       (run 017, ``make check-floorplan``).
+   * - R-1
+     - Closed
+     - Mode shift holds ``test_mode`` at 1 and leaves ``scan_en`` free:
+       27,965 endpoints timed in mode shift against 18,952 in mode
+       func, no register unclocked, setup at SS in mode shift +6.47
+       ns at the 10 ns shift period, and hold at FF +1.0 ps (run 016);
+       ``signoff run --early`` passes in CI (run 017).
+   * - R-2
+     - Closed
+     - The schedule model's loop count for LANES = 2, 3 and 4 (``make
+       model``, run 017); the RTL loop assertion in every bench run (run
+       016).
+   * - R-3
+     - Closed
+     - Bench run ``reset`` passes, with resets in several cycles of a packet
+       (run 016).

@@ -3,7 +3,7 @@ Jute-RSG integration
 
 Jute-RSG is delivered to the modem's top level as one hard block,
 ``jute_rsg``, of 222.912 x 148.770 um in ASAP7. It holds ten SRAMs and
-about 88,000 cells, runs on the single clock ``clk`` at 1.125 GHz, and
+85,080 placed standard cells, runs on the single clock ``clk`` at 1.125 GHz, and
 takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
 This note gives what you need to place, feed, clock and time the block at
@@ -199,7 +199,8 @@ Figures
 -------
 
 The figures come from the check reports of ``make views`` and from the
-sign-off of the closing run, run 015.
+sign-off of the release run, run 016. They equal those of run 015, the
+closing run, whose design run 016 rebuilt exactly.
 
 .. list-table::
    :header-rows: 1
@@ -207,7 +208,7 @@ sign-off of the closing run, run 015.
 
    * - Figure
      - Limit
-     - Run 015
+     - Run 016
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
      - 212.8, 239.7 and 293.4 ps

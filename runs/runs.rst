@@ -24,6 +24,8 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 013   49f1503  2       GDS, part sign-off   +4.5      0         -0.2       0         0      33,162.6 um2 die
 014   cccc6f3  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 015   eb91170  2       GDS, sign-off        +3.5      0         +1.0       0         0      33,162.6 um2 die
+016   4a4e286  2       GDS, release         +3.5      0         +1.0       0         0      33,162.6 um2 die
+017   b1549f8  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -64,3 +66,12 @@ flops), while run 015's hold ECO shared the machine.
 
 Run 015 is the closing run, ``make signoff`` on a clean checkout (``015_closing_run.rst``). It
 ended SIGNOFF PASS in both modes, and every own check passed on its database.
+
+Run 016 is the release run (``016_release_run.rst``): ``make release`` on a clean clone of
+commit b1549f8, then the views, sign-off and own checks again at 4a4e286 in the same
+checkout. Both sign-offs ended SIGNOFF PASS with ``--release``. It rebuilt run 015's design
+exactly: the same routed database after detailed route, final DEF, netlist and views.
+
+Run 017 is the CI flow on a clean clone of commit b1549f8: everything of run 014 passes
+again, in 893 s (the floorplan check: 52.5% at the floorplan, 16 chains of 563 to 564 flops
+over 9,016 flops), while run 016's synthesis and placement shared the machine.

@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-# Copy a GDSII stream with its library and structure dates set to zero
-#
-# Reads IN (a GDSII file) and writes OUT, the same records byte for byte except the
-# modification and access dates of BGNLIB and BGNSTR, which become zero, so that two
-# streams of the same layout have the same checksum. Fails on a truncated or malformed
-# stream, and when no BGNLIB or no ENDLIB record is found.
+# GDSII dates set to zero
 
 import os
 import struct
@@ -39,6 +34,7 @@ def main():
         length, kind = struct.unpack_from(">HH", data, offset)
         if length < 4 or length % 2 or offset + length > len(data):
             fail(f"{source}: bad record length {length} at byte {offset}")
+        # Clear the write dates, so that every stream of one layout has one checksum
         if kind in (BGNLIB, BGNSTR):
             if length != DATES_LENGTH:
                 fail(f"{source}: date record of {length} bytes at byte {offset}")

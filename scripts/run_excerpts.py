@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
 # Report excerpts of a run
-#
-# Reads the clock reports in BUILD/own, the global route log of the flow variant, and
-# the IR voltages, power figure and timing reports of BUILD/signoff/jute_rsg. Writes
-# RUN_clock.txt, RUN_grt_congestion.txt, RUN_ir.txt, RUN_worst_setup.txt and
-# RUN_worst_hold.txt to the output folder.
 
 import argparse
 import json
