@@ -122,7 +122,7 @@ extraction, since the kit has one set of extraction rules.
 
 | View | Committed file |
 |---|---|
-| Abstract: pins, M1 to M9 obstructions, VDD and VSS feeds on M9 | `release/jute_rsg.lef` |
+| Abstract: pins, obstructions over M1 to M7 and the M8 and M9 straps, VDD and VSS feeds on M9 | `release/jute_rsg.lef` |
 | Timing model at SS (0.63 V, 100 C) and at FF (0.77 V, 0 C) | `release/jute_rsg_ss.lib`, `release/jute_rsg_ff.lib` |
 | Constraints of modes func and shift | `release/jute_rsg_func.sdc`, `release/jute_rsg_shift.sdc` |
 | Slice displacement: 2,586 registers, largest 0.000 um, none over 2 um | `release/jute_rsg_slice_displacement.rpt` |
