@@ -26,6 +26,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 015   eb91170  2       GDS, sign-off        +3.5      0         +1.0       0         0      33,162.6 um2 die
 016   4a4e286  2       GDS, release         +3.5      0         +1.0       0         0      33,162.6 um2 die
 017   b1549f8  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+018   5e26e07  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -75,3 +76,6 @@ exactly: the same routed database after detailed route, final DEF, netlist and v
 Run 017 is the CI flow on a clean clone of commit b1549f8: everything of run 014 passes
 again, in 893 s (the floorplan check: 52.5% at the floorplan, 16 chains of 563 to 564 flops
 over 9,016 flops), while run 016's synthesis and placement shared the machine.
+
+Run 018 is the CI flow on a clean clone of commit 5e26e07, which records release 1.0:
+everything of run 017 passes again, in 843 s, with the machine otherwise idle.

@@ -101,8 +101,8 @@ Results:
   because the release run rebuilt the same design. The routed database
   after detailed route, the final DEF and netlist and every view are the
   same, and so is the GDS once its record dates are set to zero.
-- CI (`.ci/run`, run 017) passed on a clean clone of b1549f8 in 893 s.
-  Commit 4a4e286 adds nothing that CI runs.
+- CI (`.ci/run`) passed on clean clones of b1549f8 (run 017, 893 s) and
+  of 5e26e07, the commit that records the release (run 018, 843 s).
 
 ### Views and checksums
 
