@@ -64,13 +64,14 @@ four-state:
 	bash tests/four_state/run.sh $(FLOW_RESULTS)/6_final.odb
 
 scan-shift:
-	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb
+	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains_cts.txt
 
 # The project's own checks on the final database, each with its report under build/own/
 # Clock insertion, skew and clock pin slew use the flow's extracted parasitics, one corner a session.
 OWN_OUT := build/own
 FINAL_DB := $(FLOW_RESULTS)/6_final.odb
-OWN_CHECKS := clock-tt clock-ss clock-ff clock-shift-ff vt-share slice-report utilization four-state scan-shift
+OWN_CHECKS := clock-tt clock-ss clock-ff clock-shift-ff clock-schedule vt-share slice-report utilization four-state \
+  scan-shift
 .PHONY: own-checks $(OWN_CHECKS)
 own-checks: $(OWN_CHECKS)
 
@@ -89,6 +90,17 @@ clock-shift-ff:
 	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_report.tcl > $(OWN_OUT)/$@.log 2>&1 || \
 	  { tail -3 $(OWN_OUT)/$@.log; exit 1; }
 	tail -2 $(OWN_OUT)/$@.log
+
+# The clock schedule around the SRAMs on the routed database with the flow's extraction, and
+# the check's own test on the tree stage's database: it passes the tree as built and fails it
+# with one SRAM clock pin hung back on the latest register leaf.
+clock-schedule:
+	mkdir -p $(OWN_OUT)
+	SCHEDULE_DB=$(FINAL_DB) SCHEDULE_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/clock_schedule_check.tcl > $(OWN_OUT)/$@.log 2>&1 || \
+	  { tail -8 $(OWN_OUT)/$@.log; exit 1; }
+	tail -5 $(OWN_OUT)/$@.log
+	SCHEDULE_DB=$(FLOW_RESULTS)/4_cts.odb bash tests/clock_schedule_bad.sh
 
 vt-share:
 	mkdir -p $(OWN_OUT)

@@ -409,9 +409,24 @@ Scan
 
 Every flop is replaced by a scan flop and stitched into 16 chains of
 equal length (within one flop) after global placement, by the project's
-own script. Scan ports stand in the RTL, with ``scan_out`` tied low
-there. The kit's scan flops have only an inverted output, so each chain
-inverts at every flop, which the scan test accounts for.
+own script: each chain takes one strip of the core, in placement order.
+After the clock tree, ``flow/lib/scan_order.tcl`` orders each chain again
+by clock arrival. A chain keeps its flops, its end flop and its ports, so
+lengths stay as they were. From ``scan_in`` on, the next flop is the
+nearest one whose early clock arrival at FF is within 12 ps of the latest
+arrival still left, with 10 um added to the distance of a flop on another
+clock-gate branch. So no link launches from a flop whose clock arrives
+more than 12 ps before its successor's. At equal arrivals a scan link's
+hold at FF has about 30 ps to spare (about 35 ps of clock to QN and wire,
+an SI hold time of about -3 ps, and 8 ps of uncertainty), which covers a
+step of 12 ps and the derates' pessimism without buffers. A chain leaves a
+clock-gate branch only where placement gives no nearer flop on it. No lockup latch
+is used. The order after the clock tree is ``scan_chains_cts.txt``
+beside the database; the one of global placement stays as
+``scan_chains.txt``, which the floorplan check reads. Scan ports stand in
+the RTL, with ``scan_out`` tied low there. The kit's scan flops have only
+an inverted output, so each chain inverts at every flop, which the scan
+test accounts for.
 
 Parameters and naming
 ~~~~~~~~~~~~~~~~~~~~~
@@ -472,12 +487,88 @@ Clock
 ``clk`` is the only clock. One tree is built from the pin by the tree
 builder, with the clock wires estimated on M5 and BUFx12-class LVT or
 SLVT buffers. The SRAM clock pins are taken off the tree builder's macro
-tree and hung on the register tree. The farthest sinks, the north-east
-registers and bank A3, lie about 365 um (Manhattan) from the pin, so the
-insertion limit of 350 ps binds before the skew limit of 80 ps. Each clock
-gate adds one ICG level of about 30 ps. The project's clock script
-measures insertion and skew at every flop, clock gate and SRAM clock pin,
-at SS and at FF, after every tree build.
+tree and given a branch of their own from the pin (below). The farthest
+sinks, the north-east registers and bank A3, lie about 365 um (Manhattan)
+from the pin, so the insertion limit of 350 ps binds before the skew limit
+of 80 ps. Each clock gate adds one ICG level of about 30 ps. The project's
+clock script measures insertion and skew at every flop, clock gate and SRAM
+clock pin, at SS and at FF, after every tree build.
+
+Clock schedule around the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The skew limit of 80 ps covers every register and every SRAM clock pin at
+SS and at FF, and the schedule places three groups inside it:
+
+=============  ==================================================================
+Group          Members and place in the window
+=============  ==================================================================
+``sram``       The ten SRAM clock pins: early, on a branch of their own from
+               the clock pin (``sram_clock_root`` beside the pin, one trunk
+               buffer a row, one buffer beside each macro at its middle height)
+``write``      The registers that launch into the eight sample-buffer SRAMs
+               (``u_buffer.bank_we``, ``bank_addr``, ``bank_wdata``, clocked by
+               ``u_gate_a`` and ``u_gate_b``): late, behind delay buffers after
+               the two clock gates
+``flop``       Every other register, as the tree builder balances them
+=============  ==================================================================
+
+The schedule follows from the SRAM's input timing:
+
+- **Hold at an SRAM input, FF.** The fakeram view asks 50 ps of hold, and
+  the constraints add 8 ps of hold uncertainty. The launching scan flop
+  gives about 38 ps from clock to QN at FF (early derate), and the
+  inverter and wire to the pin about 7 ps. So the hold slack at the pin is
+  the launching register's early clock arrival less the SRAM pin's late
+  arrival, less 13 ps, plus the common path's pessimism credit. Every
+  picosecond by which the SRAM pin comes after its launching register less
+  13 ps must be made up by hold buffers, about 13 ps a BUFx2 at FF. In
+  release 1.0 the SRAM pins came about 35 ps after their launching
+  registers (late against early arrival at FF), and the tree stage put 3,354
+  hold buffers on SRAM inputs (``scripts/hold_buffers.tcl``, run 016).
+- **Setup at an SRAM input, SS.** The write paths run from a register
+  straight to the pin and had 363 ps of setup slack at SS in release 1.0,
+  so an SRAM pin moved earlier and its launching register moved later cost
+  setup nothing that binds. The read paths (``rd_out`` into registers)
+  gain what the SRAM pin moves earlier.
+- **Skew.** With the registers at 245.0 to 304.8 ps at SS (release 1.0,
+  extracted), no SRAM pin may come before 224.8 ps at SS. That is only
+  level with the launching registers, never the 13 ps ahead of them that
+  hold asks. So the write registers are moved to the late end of the
+  window and the SRAM pins to its early end.
+
+The clock script (``flow/lib/post_cts.tcl`` with
+``flow/lib/clock_schedule.tcl``) builds the schedule on the tree stage's
+estimated parasitics, in steps of one BUFx12f (about 13 ps at SS), and
+checks it on every tree build; the stage fails if a rule is broken. The
+late arrival at SS and the early arrival at FF are read with the
+constraints' derates. The rules and their values:
+
+=======================  =====================================================
+Rule                     Value
+=======================  =====================================================
+Write registers          Delay stages after each write clock gate (at most 4)
+                         while the gate's latest register, one stage later,
+                         stays before the latest register of group ``flop``
+Window floor             The latest register of ``flop`` or ``write`` less the
+                         skew aim of 72 ps at SS: 8 ps under the limit, for
+                         the change from the tree stage's estimate to the
+                         routed extraction
+SRAM pins                Delay stages at the head of the SRAM branch while
+                         the latest SRAM pin is before the floor, then in
+                         front of each macro's buffer while its own pin is
+                         (at most 3); every SRAM pin within 18 ps after the
+                         floor at SS
+Skew                     At most 72 ps at SS and FF over all three groups at
+                         the tree stage; at most 80 ps on the routed database
+Write lead               The write registers' earliest early arrival at FF at
+                         most 12 ps before the latest SRAM pin's
+=======================  =====================================================
+
+``scripts/clock_schedule_check.tcl`` measures the same rules on a
+database with a built tree, and ``tests/clock_schedule_bad.sh`` shows it
+failing a tree with one SRAM clock pin hung back on the latest register
+leaf, as release 1.0 hung them (``make clock-schedule``).
 
 Power
 -----

@@ -72,7 +72,7 @@ $(VIEWS_OUT)/jute_rsg_%.sdc: $(VIEWS_CONSTRAINTS)/jute_rsg_%.sdc $(VIEWS_CONSTRA
 	$(call views_openroad,VIEWS_STEP=constraints VIEWS_MODE=$* VIEWS_SDC=$<)
 
 # Trace the scan chains and compare them with the flow's list
-$(VIEWS_OUT)/jute_rsg_scan_chains.txt: $(VIEWS_RESULTS)/scan_chains.txt $(VIEWS_DB) $(VIEWS_SCRIPT)
+$(VIEWS_OUT)/jute_rsg_scan_chains.txt: $(VIEWS_RESULTS)/scan_chains_cts.txt $(VIEWS_DB) $(VIEWS_SCRIPT)
 	$(call views_openroad,VIEWS_STEP=chains VIEWS_CHAINS=$<)
 
 # Measure the sliced registers against their sites

@@ -93,7 +93,7 @@ expect_failure "liberty_check, missing model" "FAIL, cannot read" "$work/liberty
 
 # Drop the last flop of the chain list
 echo "views_bad: dropping one flop from the flow's chain list"
-sed '$d' "$results/scan_chains.txt" > "$work/chains.txt"
+sed '$d' "$results/scan_chains_cts.txt" > "$work/chains.txt"
 VIEWS_STEP=chains VIEWS_DB=$database VIEWS_DIR=$work/chains VIEWS_CHAINS=$work/chains.txt \
     openroad -no_init -no_splash -exit flow/lib/views.tcl > "$work/chains.log" 2>&1
 expect_failure "chain list, dropped flop" "FAIL, the database and .* differ" "$work/chains.log" $?

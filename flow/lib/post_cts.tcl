@@ -2,114 +2,96 @@
 
 set block [ord::get_db_block]
 
-# Follow the tree from a net through buffers and inverters, and return the nets that drive registers
-proc leaf_nets {root} {
-  set leaves {}
-  set frontier [list $root]
-  set visited [dict create]
-  while {[llength $frontier]} {
-    set next {}
-    foreach net $frontier {
-      if {[dict exists $visited [$net getName]]} continue
-      dict set visited [$net getName] 1
-      set registers 0
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend next [$output getNet]
-            }
-          }
-        } elseif {[$master isSequential]} {
-          incr registers
-        }
-      }
-      if {$registers} {
-        lappend leaves $net
-      }
-    }
-    set frontier $next
-  }
-  return $leaves
-}
-
-# Give each SRAM clock pin a leaf buffer of its own
-# The buffer is fed from the net above the nearest register leaf, so the macro sits at the
-# leaf level. The pin's 25 fF on a shared leaf made the macros up to 50 ps later than the flops.
+# Give each SRAM clock pin a branch of its own from the clock pin
+# The schedule (flow/lib/clock_schedule.tcl) wants the SRAM clock pins early in the skew
+# window. Hung on the register tree, they came about 63 ps after the net above their leaf
+# (run 016: 287.9 to 317.8 ps at SS, the latest sinks), and the tree stage put 3,354 of its
+# 6,640 hold buffers on their inputs (scripts/hold_buffers.tcl). A feed from the register
+# tree's upper levels would load the nets of every register below them, so the SRAMs get a
+# branch from the clock pin: a root buffer beside the pin, one trunk buffer a row, and one
+# buffer beside each macro, which run 013's IR fix keeps at the macro's middle height in the
+# channel. The branch as built is early; the schedule below adds delay buffers at its head
+# and in front of single macros' buffers until each pin is in its window.
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set buffer_master [$db findMaster [lindex $::env(CTS_BUF_LIST) 0]]
-set leaves [dict create]
-foreach entry $::sram_clock_pins {
-  set net_name [lindex $entry 2]
-  if {![dict exists $leaves $net_name]} {
-    dict set leaves $net_name [leaf_nets [$block findNet $net_name]]
-  }
-}
-set index 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name net_name
-  set macro [$block findInst $inst_name]
-  set iterm [$macro findITerm $pin_name]
-  set box [$iterm getBBox]
-  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-
-  # Find the nearest register leaf and the net that feeds it
-  set best ""
-  set best_distance 0
-  foreach net [dict get $leaves $net_name] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} continue
-    lassign [[$driver getInst] getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 911 "no leaf of $net_name for $inst_name/$pin_name"
-  }
-  set leaf_buffer [[$best getFirstOutput] getInst]
-  set parent ""
-  foreach input [$leaf_buffer getITerms] {
-    if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-      set parent [$input getNet]
-    }
-  }
-
-  # Place the buffer in the channel beside the pin, outside the macro's halo
-  # The clock pin sits at the macro's outer end, where the channel's grid is weakest: in
-  # run 013 the buffers there dropped VDD by up to 17 mV. At the macro's middle height the
-  # channel lies between M8 straps of both nets, and the pin is about 20 um of wire away.
-  set macro_box [$macro getBBox]
-  set gap [expr {3 * $dbu}]
-  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
-    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
-  } else {
-    set x [expr {[$macro_box xMax] + $gap}]
-  }
-  set y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
-  set name sram_clock_buffer_$index
-  set buffer [odb::dbInst_create $block $buffer_master $name]
+proc schedule_buffer {name master x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   foreach term [$buffer getITerms] {
     if {[$term isInputSignal]} {
-      $term connect $parent
+      $term connect $input_net
     } elseif {[$term isOutputSignal]} {
       $term connect $net
     }
   }
-  $iterm connect $net
-  puts [format "post_cts: %s/%s on %s, fed from %s beside the leaf %s" $inst_name $pin_name $name \
-    [$parent getName] [$best getName]]
+  return $net
+}
+set clock_port [$block findBTerm clk]
+set port_box [$clock_port getBBox]
+set core [$block getCoreArea]
+set root_x [expr {max([$core xMin], min([$core xMax] - [$buffer_master getWidth], [$port_box xMin]))}]
+set root_y [expr {[$core yMin] + 2 * $dbu}]
+set sram_root_net [schedule_buffer sram_clock_root $buffer_master $root_x $root_y [$clock_port getNet]]
+
+# Place the buffer beside each pin, outside the macro's halo, and group them by row
+# The clock pin sits at the macro's outer end, where the channel's grid is weakest: in
+# run 013 the buffers there dropped VDD by up to 17 mV. At the macro's middle height the
+# channel lies between M8 straps of both nets, and the pin is about 20 um of wire away.
+set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
+set rows [dict create]
+set index 0
+set gap [expr {3 * $dbu}]
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set macro [$block findInst $inst_name]
+  set iterm [$macro findITerm $pin_name]
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set macro_box [$macro getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set x [expr {[$macro_box xMin] - $gap - [$buffer_master getWidth]}]
+  } else {
+    set x [expr {[$macro_box xMax] + $gap}]
+  }
+  set y [expr {([$macro_box yMin] + [$macro_box yMax]) / 2}]
+  set row [expr {$y > $core_middle ? "north" : "south"}]
+  dict lappend rows $row [list $index $x $y $iterm $macro_box]
   incr index
+}
+
+# One trunk buffer a row, at the row's mean x, in the open rows 7 um inside the row's inner edge
+set mouth [expr {7 * $dbu}]
+dict for {row members} $rows {
+  set sum_x 0
+  set inner [expr {$row eq "north" ? [$core yMax] : [$core yMin]}]
+  foreach member $members {
+    lassign $member member_index x y iterm macro_box
+    incr sum_x $x
+    if {$row eq "north"} {
+      set inner [expr {min($inner, [$macro_box yMin])}]
+    } else {
+      set inner [expr {max($inner, [$macro_box yMax])}]
+    }
+  }
+  set trunk_x [expr {$sum_x / [llength $members]}]
+  if {$row eq "north"} {
+    set trunk_y [expr {$inner - $mouth - [$buffer_master getHeight]}]
+  } else {
+    set trunk_y [expr {$inner + $mouth}]
+  }
+  set trunk_net [schedule_buffer sram_clock_trunk_$row $buffer_master $trunk_x $trunk_y $sram_root_net]
+  foreach member $members {
+    lassign $member member_index x y iterm macro_box
+    set net [schedule_buffer sram_clock_buffer_$member_index $buffer_master $x $y $trunk_net]
+    $iterm connect $net
+    puts [format "post_cts: %s/%s on sram_clock_buffer_%d, %s row" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $member_index $row]
+  }
 }
 global_connect
 
@@ -118,41 +100,46 @@ global_connect
 # and a dummy load in the mouth of one dropped VDD by 19 mV (2.7%). The soft blockages keep
 # out global placement only, so the tree's cells are moved into the open rows beyond the
 # channel's end, where detailed placement legalizes them.
-set mouth [expr {7 * $dbu}]
-set macros {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend macros [$inst getBBox]
-  }
-}
-set channels {}
-foreach left $macros {
-  foreach right $macros {
-    set gap [expr {[$right xMin] - [$left xMax]}]
-    if {[$right yMin] == [$left yMin] && $gap > 0 && $gap <= 12 * $dbu} {
-      lappend channels [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+proc move_out_of_channels {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mouth [expr {7 * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
     }
   }
-}
-set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
-set moved 0
-foreach inst [$block getInsts] {
-  if {![regexp {^(clkbuf_|clkload|delaybuf_)} [$inst getName]]} continue
-  lassign [$inst getLocation] x y
-  foreach channel $channels {
-    lassign $channel left bottom right top
-    if {$x + [[$inst getMaster] getWidth] <= $left || $x >= $right || $y >= $top || $y < $bottom} continue
-    if {$bottom > $core_middle} {
-      set y [expr {$bottom - $mouth - [[$inst getMaster] getHeight]}]
-    } else {
-      set y [expr {$top + $mouth}]
+  set channels {}
+  foreach left $macros {
+    foreach right $macros {
+      set gap [expr {[$right xMin] - [$left xMax]}]
+      if {[$right yMin] == [$left yMin] && $gap > 0 && $gap <= 12 * $dbu} {
+        lappend channels [list [$left xMax] [$left yMin] [$right xMin] [$left yMax]]
+      }
     }
-    $inst setLocation $x $y
-    puts "post_cts: [$inst getName] moved out of the channel to y = [expr {$y / double($dbu)}] um"
-    incr moved
   }
+  set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_(root|trunk_|delay_)|write_clock_delay_)} [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach channel $channels {
+      lassign $channel left bottom right top
+      if {$x + [[$inst getMaster] getWidth] <= $left || $x >= $right || $y >= $top || $y < $bottom} continue
+      if {$bottom > $core_middle} {
+        set y [expr {$bottom - $mouth - [[$inst getMaster] getHeight]}]
+      } else {
+        set y [expr {$top + $mouth}]
+      }
+      $inst setLocation $x $y
+      puts "post_cts: [$inst getName] moved out of the channel to y = [expr {$y / double($dbu)}] um"
+      incr moved
+    }
+  }
+  puts "post_cts: $moved tree cells moved out of the SRAM channels"
 }
-puts "post_cts: $moved tree cells moved out of the SRAM channels"
+move_out_of_channels
 
 # Read the constraints again on the built tree
 # The port budgets now count from the mean arrival of the tree. SDC_FILE is unset in this
@@ -161,6 +148,205 @@ set ::clock_tree_built 1
 source $::env(CTS_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Set the clock schedule around the SRAMs
+# First the write registers are made late: delay buffers after the two write clock gates of
+# u_buffer while their latest register stays before the latest other register. Then the
+# window's floor is the latest register less the skew aim, and the SRAM pins are brought up
+# to it: delay buffers at the head of their branch while the latest SRAM pin is before it,
+# then in front of each macro's own buffer while its pin is. Each step is measured on the
+# estimated parasitics. The stage fails if the schedule's rules are broken at the end.
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_schedule.tcl]
+set targets [schedule_targets]
+set groups [schedule_groups]
+set measured [schedule_measure $groups]
+schedule_print "as built" $measured
+proc schedule_delay_before {name iterm} {
+  # Put a new buffer between iterm (an output pin) and the net it drives
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set net [$iterm getNet]
+  lassign [[$iterm getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x [expr {$y + [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $new_net
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $new_net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $net
+    }
+  }
+}
+proc schedule_delay_after_port {name} {
+  # Put a new buffer between the clock pin and the head of the SRAM branch
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set head [$block findInst sram_clock_root]
+  set head_input ""
+  foreach term [$head getITerms] {
+    if {[$term isInputSignal]} {
+      set head_input $term
+    }
+  }
+  # Follow the chain of delay buffers already in front of the root
+  while {[[$head_input getNet] getName] ne [[[$block findBTerm clk] getNet] getName]} {
+    set driver [[[$head_input getNet] getFirstOutput] getInst]
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal]} {
+        set head_input $term
+      }
+    }
+  }
+  set port_net [$head_input getNet]
+  lassign [[$head_input getInst] getLocation] x y
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x + [$master getWidth]}] $y
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $head_input disconnect
+  $head_input connect $new_net
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $port_net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $new_net
+    }
+  }
+}
+proc schedule_delay_in_front {name inst} {
+  # Put a new buffer in front of a buffer's input, beside it
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster [lindex $::env(CTS_BUF_LIST) 0]]
+  set input ""
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set input $term
+    }
+  }
+  set net [$input getNet]
+  lassign [$inst getLocation] x y
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation $x [expr {$y + [$master getHeight]}]
+  $buffer setPlacementStatus PLACED
+  set new_net [odb::dbNet_create $block ${name}_net]
+  $new_net setSigType CLOCK
+  $input disconnect
+  $input connect $new_net
+  foreach term [$buffer getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $net
+    } elseif {[$term isOutputSignal]} {
+      $term connect $new_net
+    }
+  }
+}
+proc schedule_gate_pins {gclk} {
+  # Clock pins of the registers below a clock gate's output, through buffers
+  set pins {}
+  set frontier [list [$gclk getNet]]
+  while {[llength $frontier]} {
+    set next {}
+    foreach net $frontier {
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal] && [[$term getMTerm] getSigType] ne "CLOCK"} continue
+        set inst [$term getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
+        } elseif {[[$inst getMaster] isSequential]} {
+          lappend pins "[$inst getName]/[[$term getMTerm] getName]"
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $pins
+}
+proc schedule_step {} {
+  # Re-estimate the parasitics of the moved or added cells and measure again
+  upvar 1 groups groups
+  move_out_of_channels
+  estimate_parasitics -placement
+  return [schedule_measure $groups]
+}
+
+# Write registers late: a delay buffer after each write clock gate while its registers stay
+# before the latest other register
+set write_delays 0
+foreach name {u_buffer.u_gate_a.u_icg u_buffer.u_gate_b.u_icg} {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL"} {
+    utl::error FLW 933 "clock schedule: no clock gate $name"
+  }
+  set gclk [$gate findITerm GCLK]
+  set pins [schedule_gate_pins $gclk]
+  if {[llength $pins] == 0} {
+    utl::error FLW 935 "clock schedule: no register below $name"
+  }
+  for {set step 0} {$step < [dict get $targets write_steps_max]} {incr step} {
+    set latest [lindex [schedule_range [schedule_arrivals $pins max]] 2]
+    if {$latest + [dict get $targets step] > [lindex [dict get $measured flop max] 2]} break
+    schedule_delay_before write_clock_delay_[regsub -all {[^a-z]} [regsub {\.u_icg$} $name {}] {_}]_$step $gclk
+    incr write_delays
+    set measured [schedule_step]
+  }
+}
+puts "post_cts: $write_delays delay buffers after the write clock gates"
+
+# SRAM pins early, but not before the window: delay buffers at the head of the branch while
+# the latest SRAM pin is before the window's floor, then in front of each macro's buffer
+# while its pin is
+proc schedule_floor {measured targets} {
+  set latest [expr {max([lindex [dict get $measured flop max] 2], [lindex [dict get $measured write max] 2])}]
+  return [expr {$latest - [dict get $targets skew_aim]}]
+}
+set sram_delays 0
+while {[lindex [dict get $measured sram max] 2] < [schedule_floor $measured $targets] && $sram_delays < 8} {
+  schedule_delay_after_port sram_clock_delay_$sram_delays
+  incr sram_delays
+  set measured [schedule_step]
+}
+puts "post_cts: $sram_delays delay buffers at the head of the SRAM branch"
+set trimmed 0
+foreach entry $::sram_clock_pins {
+  lassign $entry inst_name pin_name
+  set pin "$inst_name/$pin_name"
+  set buffer [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
+  set buffer [$buffer getInst]
+  for {set step 0} {$step < 3} {incr step} {
+    if {[schedule_arrivals [list $pin] max] >= [schedule_floor $measured $targets]} break
+    schedule_delay_in_front sram_clock_delay_[$buffer getName]_$step $buffer
+    incr trimmed
+    set measured [schedule_step]
+  }
+}
+puts "post_cts: $trimmed delay buffers in front of single SRAM buffers"
+move_out_of_channels
+estimate_parasitics -placement
+set measured [schedule_measure $groups]
+schedule_print "scheduled" $measured
+set problems [schedule_problems $measured $targets skew_aim]
+foreach problem $problems {
+  puts "clock schedule: FAIL, $problem"
+}
+if {[llength $problems]} {
+  utl::error FLW 934 "clock schedule: [llength $problems] rules broken at the tree stage"
+}
+puts "clock schedule: PASS"
+
+# Order the scan chains by clock arrival
+source [file join [file dirname $::env(POST_CTS_TCL)] scan_order.tcl]
+estimate_parasitics -placement
+
 puts "post_cts: before repair"
 report_worst_slack -max
 report_tns -max

@@ -10,7 +10,12 @@ out=build/verif/scan_shift/bad
 mkdir -p "$out"
 
 if [ -z "$chain_file" ]; then
-  chain_file=$(ls "$(dirname "$target")"/scan_chains*.txt 2> /dev/null | head -1)
+  # The order after the clock tree (scan_chains_cts.txt) replaces the one of global placement
+  for candidate in "$(dirname "$target")"/scan_chains_cts.txt "$(dirname "$target")"/scan_chains.txt; do
+    if [ -z "$chain_file" ] && [ -f "$candidate" ]; then
+      chain_file=$candidate
+    fi
+  done
 fi
 [ -f "$chain_file" ] || { echo "bad_input: no chain file for $target"; exit 1; }
 

@@ -23,7 +23,12 @@ done
 
 # Find the chain order written by the stitch step beside the database
 if [ -z "$chain_file" ]; then
-  chain_file=$(ls "$(dirname "$target")"/scan_chains*.txt 2> /dev/null | head -1)
+  # The order after the clock tree (scan_chains_cts.txt) replaces the one of global placement
+  for candidate in "$(dirname "$target")"/scan_chains_cts.txt "$(dirname "$target")"/scan_chains.txt; do
+    if [ -z "$chain_file" ] && [ -f "$candidate" ]; then
+      chain_file=$candidate
+    fi
+  done
   [ -n "$chain_file" ] || fail "no scan_chains*.txt beside $target, give the chain file"
 fi
 [ -f "$chain_file" ] || fail "no chain file $chain_file"
