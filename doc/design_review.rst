@@ -156,6 +156,62 @@ Findings
      - Bench run ``reset`` (resets in several cycles of a packet, checking
        that tready is low while the packet unit is in reset, and a word in
        the first cycle that tready allows).
+   * - CS-1
+     - Release 1.1's plan put each SRAM clock pin ahead of its launching
+       register. With the registers at 245.0 to 304.8 ps at SS (run 016),
+       the skew limit of 80 ps over every sink, SRAM pins included, bars
+       any SRAM pin before about 224.8 ps at SS, about 155 to 165 ps at FF:
+       only level with its launching register (162.4 ps at FF), never
+       ahead.
+     - Blocks the plan's method
+     - The clock schedule places both sides within the window: the SRAM
+       pins at its early end on a branch of their own, and their
+       launching registers (the gated write leaves) at its late end behind
+       delay buffers (specification, Clock schedule around the SRAMs).
+     - The clock script's schedule check on every tree build, seen to fail
+       once by ``tests/clock_schedule_bad.sh``; ``make clock-schedule`` on
+       the routed database; the hold-buffer table of the release run.
+   * - CS-2
+     - Run 015 read hold at +10.0 ps at global route and +1.0 ps at
+       sign-off, and m_axis_tready at +17.0 ps in the flow against +3.9 ps
+       at sign-off: gaps larger than release 1.1's targets of 6 ps and
+       3.5 ps.
+     - Costs margin
+     - Buffer counts and clock arrivals are judged at the tree stage and
+       at global route; hold and setup only on extracted parasitics with
+       the port budgets read again. The eco stage's setup repair now
+       sources the constraints on the extracted tree, as the hold ECO
+       does, and the hold ECO aims at 11 ps.
+     - The release run's sign-off slack items.
+   * - CS-3
+     - The global-route repair (hold from -4.8 to +10.0 ps in run 015)
+       adds buffers outside the 6,640 of the tree stage, so a baseline of
+       6,656 undercounts, and a tree that defers repair would meet it
+       without saving a cell.
+     - Costs margin
+     - All three repairs are counted, for release 1.0 and 1.1 alike:
+       7,003 hold buffers in run 016 (6,640 tree stage, 347 global route,
+       16 ECO), halved to at most 3,501.
+     - The hold-buffer table, before and after
+       (``scripts/hold_buffers.tcl``).
+   * - CS-4
+     - A DLLx1 lockup latch in a chain would break the chain trace of the
+       CI floorplan check and of the view writer, which follow only
+       buffers and inverters.
+     - Blocks CI
+     - No lockup latch is used: the chains are ordered by clock arrival
+       after the tree, and every crossing of clock-gate branches runs from
+       a later clock to an earlier one or within 12 ps.
+     - CI; the views checks (``make views-bad`` cuts a flop from the
+       chain list); the scan shift simulation through all 16 chains.
+   * - CS-5
+     - "Port paths keep their 1.0 figures" named two output figures:
+       +53.6 ps (sign-off, run 016) and 41.0 ps (integration note,
+       m_axis_tdata).
+     - Minor
+     - The targets are sign-off's: inputs +19.7 ps and outputs +53.6 ps
+       of hold at FF.
+     - The release run's sign-off hold items at the ports.
 
 Final state at release 1.0
 --------------------------

@@ -6,10 +6,21 @@
 # The script fails if any cell is added or removed or changes size. Writes 5_4_eco.odb and
 # the report 5_4_eco.rpt.
 
+# Load the design without 5_route.sdc
+# Port budgets count from the register nearest the mean clock arrival, which the constraints
+# choose when they are sourced. 5_route.sdc keeps the choice made on the tree stage's
+# estimated parasitics, which read m_axis_tready 13 ps looser than sign-off in run 015. So
+# the constraints (CTS_SDC) are sourced below on the extracted parasitics, as the hold ECO
+# does, and the swaps repair against the budgets that sign-off reads.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(LAYER_PARASITICS_FILE)
 set block [ord::get_db_block]
-set_propagated_clock [all_clocks]
 
 # Read a SPEF into each corner
 proc read_spef_by_corner {spef} {
@@ -50,7 +61,11 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $spef
 read_spef_by_corner $spef
-report_slack $report "routed, before the ECO"
+set ::clock_tree_built 1
+source $::env(CTS_SDC)
+set_propagated_clock [all_clocks]
+read_spef_by_corner $spef
+report_slack $report "routed, before the ECO, port budgets from the extracted tree"
 
 # Record every cell's master and footprint
 set before [dict create]

@@ -14,10 +14,11 @@
 # wiring, since the eco stage only swaps flavours, whose pins and footprint are the same.
 #
 # Settings, in ps (the libraries' time unit), from the environment:
-#   HOLD_ECO_MARGIN        hold slack the repair aims at on every endpoint (6: on pass3,
-#                          routing took up to 1.4 ps from what the repair saw on global
-#                          routes, and the aim is 4 ps after it)
-#   HOLD_ECO_PORT_MARGIN   hold slack it aims at on paths from inputs and to outputs (8),
+#   HOLD_ECO_MARGIN        hold slack the repair aims at on every endpoint (11: the
+#                          specification asks 6 ps at sign-off, and in run 016 an SRAM data
+#                          pin that the repair had taken to 6.1 ps on estimated wires read
+#                          1.1 ps once the new buffers were routed and extracted)
+#   HOLD_ECO_PORT_MARGIN   hold slack it aims at on paths from inputs and to outputs (11),
 #                          since the parent times the block flat and reads hold 4 to 6 ps
 #                          worse there
 #   HOLD_ECO_SETUP_MARGIN  setup slack that no hold buffer may take a path below (2)
@@ -64,8 +65,8 @@ if {$remeasure} {
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-set hold_margin [env_or HOLD_ECO_MARGIN 6]
-set port_margin [env_or HOLD_ECO_PORT_MARGIN 8]
+set hold_margin [env_or HOLD_ECO_MARGIN 11]
+set port_margin [env_or HOLD_ECO_PORT_MARGIN 11]
 set setup_margin [env_or HOLD_ECO_SETUP_MARGIN 2]
 set delay_cell [env_or HOLD_ECO_DELAY_CELL BUFx2_ASAP7_75t_R]
 set drt_rounds [env_or HOLD_ECO_DRT_ROUNDS 3]
