@@ -102,6 +102,19 @@ clock-schedule:
 	tail -5 $(OWN_OUT)/$@.log
 	SCHEDULE_DB=$(FLOW_RESULTS)/4_cts.odb bash tests/clock_schedule_bad.sh
 
+# The hold buffers of the final database, by repair and by endpoint class, with their clock
+# arrivals at FF (HOLD_TITLE= names the run in the table), and the script on broken inputs
+hold-buffers:
+	mkdir -p $(OWN_OUT)
+	HOLD_DB=$(FINAL_DB) HOLD_STAGES="tree=$(FLOW_RESULTS)/4_cts.odb grt=$(FLOW_RESULTS)/5_1_grt.odb" \
+	  HOLD_SPEF=$(FLOW_RESULTS)/6_final.spef HOLD_REPORT=$(OWN_OUT)/hold_buffers.txt HOLD_TITLE="$(HOLD_TITLE)" \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/hold_buffers.tcl > $(OWN_OUT)/$@.log 2>&1 || \
+	  { tail -3 $(OWN_OUT)/$@.log; exit 1; }
+	tail -1 $(OWN_OUT)/$@.log
+
+hold-buffers-bad:
+	bash tests/hold_buffers_bad.sh
+
 vt-share:
 	mkdir -p $(OWN_OUT)
 	VT_DB=$(FINAL_DB) VT_REPORT=$(OWN_OUT)/vt_share.rpt \
