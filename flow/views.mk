@@ -95,7 +95,8 @@ $(VIEWS_CHECKS)/lef_readback.log: $(VIEWS_OUT)/jute_rsg.lef $(VIEWS_OUT)/jute_rs
 
 # Compare each timing model with flat timing of the block at its corner
 $(VIEWS_CHECKS)/liberty_%.rpt: $(VIEWS_OUT)/jute_rsg_%.lib $(VIEWS_OUT)/jute_rsg_%.spef $(VIEWS_DB) \
-  $(VIEWS_OUT)/model/jute_rsg_func.sdc $(VIEWS_OUT)/jute_rsg_func.sdc $(VIEWS_PROJECT_DIR)/scripts/liberty_check.tcl
+  $(VIEWS_OUT)/model/jute_rsg_func.sdc $(VIEWS_OUT)/jute_rsg_func.sdc $(VIEWS_PROJECT_DIR)/scripts/liberty_check.tcl \
+  $(VIEWS_PROJECT_DIR)/scripts/corner_libraries.tcl
 	mkdir -p $(@D)
 	cd $(VIEWS_PROJECT_DIR) && LIBERTY_CHECK_CORNER=$* LIBERTY_CHECK_LIB=$< LIBERTY_CHECK_DB=$(VIEWS_DB) \
 	  LIBERTY_CHECK_SPEF=$(VIEWS_OUT)/jute_rsg_$*.spef LIBERTY_CHECK_SDC=$(VIEWS_OUT)/model/jute_rsg_func.sdc \

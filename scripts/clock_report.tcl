@@ -45,18 +45,10 @@ set report [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "bu
 
 # Load the corner's libraries
 # Only one corner is loaded, so every arrival belongs to it.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
-set corner_tag [string toupper $corner]
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
-foreach vt {L R SL} {
-  foreach name [list AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source scripts/corner_libraries.tcl
+read_corner_libraries [string toupper $corner]
 
 # Read the design and its constraints
 puts "clock_report: reading $::env(CLOCK_DB) at $corner with $sdc"

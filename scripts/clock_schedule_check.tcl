@@ -36,21 +36,13 @@ if {$break_kind ni {"" late_sram}} {
 }
 
 # Load both corners, as the flow does
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 suppress_message STA 1140
+source scripts/corner_libraries.tcl
 define_corners slow fast
-foreach corner {slow fast} tag {SS FF} {
-  foreach vt {L R SL} {
-    foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                    OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
-                    SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
-}
+read_corner_libraries SS slow
+read_corner_libraries FF fast
 read_db $::env(SCHEDULE_DB)
 set block [ord::get_db_block]
 

@@ -99,18 +99,10 @@ foreach stage {tree grt} {
 }
 
 # Load the corner's libraries, the design, its constraints and parasitics
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
-set corner_tag [string toupper $corner]
+set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
-foreach vt {L R SL} {
-  foreach name [list AO_${vt}VT_${corner_tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner_tag}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${corner_tag}_nldm_211120.lib.gz SEQ_${vt}VT_${corner_tag}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${corner_tag}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source scripts/corner_libraries.tcl
+read_corner_libraries [string toupper $corner]
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -349,6 +341,17 @@ proc summary {values} {
 }
 file mkdir [file dirname $report]
 set out [open $report w]
+# One row: the count of each repair from a dict keyed by {key stage}, their sum and the endpoints
+proc table_row {out key counts endpoint_count {extra ""}} {
+  set row {}
+  set sum 0
+  foreach stage {tree grt eco} {
+    set count [expr {[dict exists $counts [list $key $stage]] ? [dict get $counts [list $key $stage]] : 0}]
+    lappend row $count
+    incr sum $count
+  }
+  puts $out [string trimright [format "%-44s %6d %6d %6d %6d %9d  %s" $key {*}$row $sum $endpoint_count $extra]]
+}
 if {$title ne ""} {
   puts $out $title
 }
@@ -360,13 +363,10 @@ puts $out ""
 puts $out [format "%-44s %6s %6s %6s %6s %9s  %-19s  %-19s" class tree grt eco total endpoints "launch min/mean/max" "capture min/mean/max"]
 set totals [dict create tree 0 grt 0 eco 0]
 foreach key [lsort [dict keys $endpoints]] {
-  set row {}
-  set sum 0
   foreach stage {tree grt eco} {
-    set count [expr {[dict exists $counts [list $key $stage]] ? [dict get $counts [list $key $stage]] : 0}]
-    lappend row $count
-    dict incr totals $stage $count
-    incr sum $count
+    if {[dict exists $counts [list $key $stage]]} {
+      dict incr totals $stage [dict get $counts [list $key $stage]]
+    }
   }
   set pins [dict create]
   set launches {}
@@ -376,7 +376,7 @@ foreach key [lsort [dict keys $endpoints]] {
     lappend launches [lindex $item 1]
     lappend captures [lindex $item 2]
   }
-  puts $out [format "%-44s %6d %6d %6d %6d %9d  %s  %s" $key {*}$row $sum [dict size $pins] [summary $launches] [summary $captures]]
+  table_row $out $key $counts [dict size $pins] "[summary $launches]  [summary $captures]"
 }
 puts $out [format "%-44s %6d %6d %6d %6d" total [dict get $totals tree] [dict get $totals grt] [dict get $totals eco] $buffers]
 
@@ -414,14 +414,7 @@ foreach key [dict keys $endpoints] {
   }
 }
 foreach group [lsort [dict keys $summary_pins]] {
-  set row {}
-  set sum 0
-  foreach stage {tree grt eco} {
-    set count [expr {[dict exists $summary [list $group $stage]] ? [dict get $summary [list $group $stage]] : 0}]
-    lappend row $count
-    incr sum $count
-  }
-  puts $out [format "%-44s %6d %6d %6d %6d %9d" $group {*}$row $sum [dict size [dict get $summary_pins $group]]]
+  table_row $out $group $summary [dict size [dict get $summary_pins $group]]
 }
 puts $out [format "%-44s %6d %6d %6d %6d" total [dict get $totals tree] [dict get $totals grt] [dict get $totals eco] $buffers]
 close $out

@@ -84,17 +84,10 @@ proc lookup {entry load} {
 }
 
 # Load the corner's libraries
-set platform $::env(FLOW_HOME)/platforms/asap7
-set tag [string toupper $corner]
 suppress_message STA 1212
-foreach vt {L R SL} {
-  foreach name [list AO_${vt}VT_${tag}_nldm_211120.lib.gz INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${tag}_nldm_211120.lib.gz SEQ_${vt}VT_${tag}_nldm_220123.lib \
-                  SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz] {
-    read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-  }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libraries.tcl]
+set tag [string toupper $corner]
+read_corner_libraries $tag
 
 # Read the block and the model's constraints
 # Read before the tree counts as built, the port delays refer to the clock pin. They are then

@@ -74,7 +74,33 @@ def clock_excerpt(args):
     database, parasitics = (os.path.basename(name) for name in sources.pop())
     title = (f"Clock tree of run {args.run} (commit {args.commit}), measured by scripts/clock_report.tcl"
              f" (make own-checks) on {database} with the flow's extracted parasitics ({parasitics})")
-    return [title] + body
+    return [title] + body + schedule_section(os.path.join(args.build, "own", "clock-schedule.log"),
+                                             database, parasitics)
+
+
+# Keep the clock schedule's groups: SRAM pins, write registers and the other registers
+def schedule_section(path, database, parasitics):
+    lines = read_lines(path)
+    starts = [number for number, line in enumerate(lines)
+              if re.fullmatch(r"clock schedule: measured on \S+ \(\S+\)", line)]
+    if len(starts) != 1:
+        stop(f"{path}: one schedule measurement expected, found {len(starts)}")
+    number = starts[0]
+    found = re.fullmatch(r"clock schedule: measured on (\S+) \((\S+)\)", lines[number])
+    if (os.path.basename(found.group(1)), os.path.basename(found.group(2))) != (database, parasitics):
+        stop(f"{path}: measured on {found.group(1)} with {found.group(2)}, not on the clock reports' database")
+    block = ["", "== schedule: late arrival at SS and early arrival at FF, min mean max in ps, both corners loaded"
+             " (scripts/clock_schedule_check.tcl, make clock-schedule)"]
+    for offset, group in enumerate(["sram", "write", "flop"]):
+        match = expect(lines, number + 1 + offset,
+                       rf"clock schedule: +({group} +SS late +[\d.]+ +[\d.]+ +[\d.]+ +FF early +[\d.]+ +[\d.]+ +[\d.]+)",
+                       path, f"{group} group")
+        block.append(match.group(1))
+    verdicts = [line for line in lines[number:] if re.fullmatch(r"clock_schedule_check: (PASS|FAIL, .*)", line)]
+    if not verdicts:
+        stop(f"{path}: no verdict after the measurement")
+    block.append(verdicts[0].replace("clock_schedule_check: ", "schedule check: "))
+    return block
 
 
 # Keep the last final congestion table with the wirelength and net count

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 
 build=${EXCERPT_BUILD:-build}
 variant=${EXCERPT_VARIANT:-lanes2}
-inputs="own/clock_ss_func.rpt own/clock_ff_func.rpt own/clock_ff_shift.rpt own/clock_tt_func.rpt
+inputs="own/clock_ss_func.rpt own/clock_ff_func.rpt own/clock_ff_shift.rpt own/clock_tt_func.rpt own/clock-schedule.log
         flow/logs/asap7/jute_rsg/$variant/5_1_grt.log
         signoff/jute_rsg/report.json
         signoff/jute_rsg/ir/VDD.voltage.csv signoff/jute_rsg/ir/VSS.voltage.csv
@@ -102,6 +102,15 @@ sed '/^insertion /d' "$clock.saved" > "$clock"
 excerpts no_insertion
 expect_failure no_insertion "FAIL, .*clock_ss_func\.rpt:[0-9]+: sink summary or insertion and skew expected" $?
 mv "$clock.saved" "$clock"
+
+# Remove the write registers' line from the clock schedule's log
+echo "run_excerpts_bad: clock schedule log without its write group"
+schedule=$work/build/own/clock-schedule.log
+cp "$schedule" "$schedule.saved"
+sed '/^clock schedule: *write /d' "$schedule.saved" > "$schedule"
+excerpts no_write_group
+expect_failure no_write_group "FAIL, .*clock-schedule\.log:[0-9]+: write group expected" $?
+mv "$schedule.saved" "$schedule"
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
