@@ -39,6 +39,7 @@ CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
 ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/hold_eco.tcl
 CLEAN_INPUTS = $(FLOW_DIR)/lib/route_clean.tcl
+SLEW_INPUTS = $(FLOW_DIR)/lib/slew_eco.tcl
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
@@ -63,9 +64,10 @@ $(eval $(call stage_key,global_route,$(GLOBAL_ROUTE_INPUTS),cts,$(FLOW_RESULTS)/
 $(eval $(call stage_key,route,,global_route,$(FLOW_RESULTS)/5_route.odb))
 $(eval $(call stage_key,eco,$(ECO_INPUTS),route,$(FLOW_RESULTS)/5_4_eco.odb))
 $(eval $(call stage_key,route_clean,$(CLEAN_INPUTS),eco,$(FLOW_RESULTS)/5_6_route.odb))
-$(eval $(call stage_key,finish,$(FINISH_INPUTS),route_clean,$(FLOW_RESULTS)/6_final.gds))
+$(eval $(call stage_key,slew,$(SLEW_INPUTS),route_clean,$(FLOW_RESULTS)/5_7_slew.odb))
+$(eval $(call stage_key,finish,$(FINISH_INPUTS),slew,$(FLOW_RESULTS)/6_final.gds))
 
-.PHONY: synth floorplan global_place place cts global_route route eco route_clean finish FORCE
+.PHONY: synth floorplan global_place place cts global_route route eco route_clean slew finish FORCE
 FORCE:
 
 # Synthesis
@@ -175,9 +177,22 @@ $(FLOW_STAMPS)/route_clean.done: $(FLOW_STAMPS)/route_clean.key $(FLOW_STAMPS)/e
 	cp $(FLOW_RESULTS)/5_6_route.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 
+# Slew check on the extracted final routing, with flavour swaps of the drivers of any pin over
+# the limit; the wiring stays as routed
+slew: $(FLOW_STAMPS)/slew.done
+$(FLOW_STAMPS)/slew.done: $(FLOW_STAMPS)/slew.key $(FLOW_STAMPS)/route_clean.done
+	@echo "flow: slew ECO"
+	rm -f $(FLOW_RESULTS)/5_7_slew*
+	$(ORFS) vars
+	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/slew_eco.tcl \
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_7_slew.log'
+	cp $(FLOW_RESULTS)/5_7_slew.odb $(FLOW_RESULTS)/5_route.odb
+	touch $@
+
 # Final report, database, DEF and GDS
 finish: $(FLOW_STAMPS)/finish.done
-$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/route_clean.done
+$(FLOW_STAMPS)/finish.done: $(FLOW_STAMPS)/finish.key $(FLOW_STAMPS)/slew.done
 	@echo "flow: finish"
 	rm -f $(FLOW_RESULTS)/6_*
 	$(ORFS) do-finish
