@@ -2,7 +2,8 @@
 #
 # Reads the database of the last detailed route (5_6_route.odb), extracts its parasitics,
 # and swaps the driver of every net whose pins exceed SLEW_ECO_LIMIT (ps) at either corner
-# to a faster flavour of the same cell (RVT to LVT, LVT to SLVT). The flavours share their
+# to a faster flavour of the same cell (RVT to LVT, LVT to SLVT), and the output buffer of
+# every output short of its hold aim to the slower RVT flavour. The flavours share their
 # footprint and pins, so no wire changes and nothing is routed again. The swaps are applied to
 # a fresh copy of the routed database, since extraction rewrites the session's wires. Writes
 # 5_7_slew.odb, its parasitics 5_7_slew.spef and the report 5_7_slew.rpt.
@@ -136,6 +137,61 @@ for {set round 1} {$round <= 2} {incr round} {
 set left [slew_violators]
 if {[dict size $left]} {
   utl::error FLW 974 "slew_eco: [dict size $left] pins still over $limit ps: [dict keys $left]"
+}
+
+# Slow the output buffers of outputs short of their hold aim
+# Run 020's first pass read +52.8 ps of hold at FF at m_axis_tdata[50], against release 1.0's
+# +53.6 ps at its outputs, because the port budgets count from the mean clock arrival, which
+# the clock schedule moved. Each output whose hold slack at the fast corner is under
+# SLEW_ECO_OUTPUT_HOLD (ps) has its output buffer swapped to the slower RVT flavour; the
+# outputs have over 200 ps of setup slack at SS.
+set output_hold [expr {[info exists ::env(SLEW_ECO_OUTPUT_HOLD)] ? $::env(SLEW_ECO_OUTPUT_HOLD) : 57.0}]
+proc port_hold_slack {port} {
+  set paths [find_timing_paths -path_delay min -to [get_ports $port] -scenes $::fast_corner -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set slowed 0
+set output_worst_before 1e9
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+  set slack [port_hold_slack [$port getName]]
+  if {$slack eq ""} continue
+  set output_worst_before [expr {min($output_worst_before, $slack)}]
+  if {$slack >= $output_hold} continue
+  set driver [[$port getNet] getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set buffer [$driver getInst]
+  set old [[$buffer getMaster] getName]
+  if {![string match BUF*_ASAP7_75t_L $old] || [llength [[$port getNet] getITerms]] != 1} {
+    say [format "  output %s at %.2f ps is driven by %s (%s), which is no LVT buffer of the port alone" \
+      [$port getName] $slack [$buffer getName] $old]
+    continue
+  }
+  set new [regsub {_L$} $old {_R}]
+  set target [$db findMaster $new]
+  if {$target eq "NULL" || ![$buffer swapMaster $target]} {
+    utl::error FLW 982 "slew_eco: cannot swap [$buffer getName] to $new"
+  }
+  lappend swapped [$buffer getName]
+  dict set swaps [$buffer getName] $new
+  say [format "  output %s at %.2f ps of hold: %s from %s to %s" [$port getName] $slack [$buffer getName] $old $new]
+  incr slowed
+}
+set output_worst_after 1e9
+foreach port [$block getBTerms] {
+  if {[$port getIoType] ne "OUTPUT" || [$port getNet] eq "NULL"} continue
+  set slack [port_hold_slack [$port getName]]
+  if {$slack ne ""} {
+    set output_worst_after [expr {min($output_worst_after, $slack)}]
+  }
+}
+say [format "outputs: %d buffers slowed; worst output hold at %s %.2f ps before, %.2f ps after" $slowed \
+  $fast_corner $output_worst_before $output_worst_after]
+if {$output_worst_after < $output_worst_before} {
+  utl::error FLW 983 "slew_eco: output hold fell to $output_worst_after ps"
 }
 
 # Check timing and that only the swapped drivers changed
