@@ -224,6 +224,7 @@ Every finding is closed. The runs are described in ``runs/``:
 - Run 017 is the CI flow (``make ci``) on a clean clone of commit b1549f8,
   whose model, bench, floorplan and early sign-off inputs are those of the
   release.
+
 The bench runs named below ran inside sign-off's bench check of run 016, on
 the RTL, and again on the synthesised netlist in its gate-level check, from
 four starting states.
@@ -304,3 +305,64 @@ four starting states.
      - Closed
      - Bench run ``reset`` passes, with resets in several cycles of a packet
        (run 016).
+
+Final state at release 1.1
+--------------------------
+
+Release 1.1 changes no RTL, so the bench, model and floorplan results above
+stand; sign-off's bench, gate-level, coverage and mutant checks passed again
+in run 020, the release run of 1.1. The findings whose figures moved, and
+the findings of the release 1.1 plan:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Id
+     - Final state
+     - Test or run, and result
+   * - DR-3
+     - Closed
+     - Hold at FF in mode shift +7.9 ps, the same as in mode func; the
+       scan chains are ordered by clock arrival after the tree, and the
+       scan shift simulation passes through all 16 chains of the final
+       netlist (run 020, sign-off slack and ``make own-checks``).
+   * - DR-5
+     - Closed
+     - One tree from the pin, the SRAM clock pins on a branch of their own:
+       insertion 302.4 ps and skew 71.5 ps at SS, 221.7 ps and 53.3 ps at
+       FF, SRAM pins included, and every clock pin within 60 ps of slew at
+       TT (worst 44.8 ps), by the project's clock script with the flow's
+       extraction (run 020, ``make own-checks``). Sign-off's clocks check
+       passes (252 / 50.2 / 41.3 ps).
+   * - DR-9
+     - Closed
+     - Static drop VDD 2.04% (14.3 mV), VSS 1.41% (9.9 mV) at 92.2 mW, within 2.5% (run 020, sign-off ir).
+   * - CS-1
+     - Closed
+     - The schedule check passes on every tree build and on the final
+       database (SRAM pins 231.0 to 236.4 ps at SS, skew 71.5 ps over all
+       sinks), and ``tests/clock_schedule_bad.sh`` sees it fail a tree
+       with one SRAM pin on the latest register leaf (run 020,
+       ``make clock-schedule``). SRAM inputs hold 1,491 hold buffers
+       against 3,381 in release 1.0.
+   * - CS-2
+     - Closed
+     - Sign-off reads setup at SS +4.5 ps (a butterfly path, stage2_diff0 to stage3_subtract_sum) and hold at FF +7.9 ps; the
+       flow's last figures on the extracted final routing were +4.54 ps
+       and +7.95 ps (run 020).
+   * - CS-3
+     - Closed
+     - All three repairs counted: 2,489 hold buffers in run 020 (2,092
+       tree stage, 205 global route, 192 ECO) against 7,003 in run 016,
+       35.5% (``make hold-buffers``).
+   * - CS-4
+     - Closed
+     - No lockup latch; the floorplan check passes in CI (run 021), the
+       views' chain trace equals the flow's list and ``make views-bad``
+       catches a cut chain list, and the scan shift simulation passes
+       through all 16 chains (run 020).
+   * - CS-5
+     - Closed
+     - Sign-off's hold at FF at the outputs +56.3 ps against 1.0's
+       +53.6 ps; at the inputs +22.0 ps against +19.7 ps (run 020).

@@ -2,8 +2,9 @@ Jute-RSG integration
 ====================
 
 Jute-RSG is delivered to the modem's top level as one hard block,
-``jute_rsg``, of 222.912 x 148.770 um in ASAP7. It holds ten SRAMs and
-85,080 placed standard cells, runs on the single clock ``clk`` at 1.125 GHz, and
+``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for release
+1.1. It holds ten SRAMs and 80,562 placed standard cells, runs on the single
+clock ``clk`` at 1.125 GHz, and
 takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
 This note gives what you need to place, feed, clock and time the block at
@@ -93,7 +94,11 @@ Clock
 
 ``clk`` is driven from the transmit clock spine. The block's constraints
 assume a driver no stronger than BUFx8_ASAP7_75t_L. One tree inside the
-block reaches every register and SRAM. The Liberty views give its
+block reaches every register and SRAM. The SRAM clock pins hang on a
+branch of their own from the pin and come early in the block's skew
+window, and the sample buffers' write registers come late in it (the
+Jute-RSG specification, section Clock schedule around the SRAMs). The
+pin drives the SRAM branch's first buffer beside the register tree's. The Liberty views give its
 insertion, from the pin and without the driver, as the clock-tree paths
 of ``clk``: ``min_clock_tree_path`` is the earliest register and
 ``max_clock_tree_path`` the latest. The Figures table gives both, with the
@@ -151,8 +156,10 @@ data that changes at the block's mean clock arrival, and no delay of its
 own, the block's ports keep the hold margins of the Figures table. Your
 launch clock may therefore arrive that much later than the block's mean,
 plus your own clock-to-output and wire delay, before hold fails at a
-block input. Hold inside the block at FF has little to spare (Figures), so a loss in
-flat timing at the top level can show as a hold failure inside the block.
+block input. Hold inside the block at FF keeps +7.9 ps (Figures), which
+covers the 4 to 6 ps by which flat timing at a parent can read hold inside
+a block worse than the block alone; release 1.0, with +1.0 ps, asked the top
+level to time the block flat at FF for that reason.
 
 Power
 -----
@@ -191,7 +198,9 @@ hold ``test_mode`` and ``scan_en`` high and clock ``clk`` at up to
 operation both must be held low. The kit's scan flop has only an
 inverted output, so a chain inverts its data once for every flop in it.
 ``jute_rsg_scan_chains.txt`` lists each chain's flops in shift order and
-states for each chain whether ``scan_out`` is inverted (Figures). Every
+states for each chain whether ``scan_out`` is inverted (Figures). Since
+release 1.1 each chain is ordered by clock arrival after the clock tree,
+so its flops and ports are those of release 1.0 but their order is not. Every
 chain ends on a flop with a synchronous reset, so ``scan_out`` is known
 after a functional reset.
 
@@ -199,8 +208,8 @@ Figures
 -------
 
 The figures come from the check reports of ``make views`` and from the
-sign-off of the release run, run 016. They equal those of run 015, the
-closing run, whose design run 016 rebuilt exactly.
+sign-off of release 1.1's release run, run 020. Release 1.0's figures are
+in the README's Targets table.
 
 .. list-table::
    :header-rows: 1
@@ -208,43 +217,43 @@ closing run, whose design run 016 rebuilt exactly.
 
    * - Figure
      - Limit
-     - Run 016
+     - Run 020
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 212.8, 239.7 and 293.4 ps
+     - 200.5, 240.1 and 276.6 ps
    * - Clock arrival at FF: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 146.3, 168.1 and 220.1 ps
+     - 148.8, 168.8 and 206.5 ps
    * - Derate share that the input arcs leave out, SS and FF
      - none
-     - up to 31.7 and 20.0 ps
+     - up to 31.4 and 19.6 ps
    * - Output tables above the flat minimum delay, SS and FF
      - none
-     - up to 26.8 and 13.5 ps
+     - up to 26.6 and 13.6 ps
    * - Liberty arcs against flat timing, worst difference, SS and FF
      - 1 ps or 1%
-     - 1.20 ps and 0.82 ps, over 566 arcs each
+     - 1.23 ps and 0.83 ps, over 566 arcs each
    * - Hold margin at the functional inputs, SS and FF
      - 0 ps
-     - 72.4 ps (``s_axis_tvalid``) and 19.7 ps (``s_axis_tdata``)
+     - 72.0 ps (``m_axis_tready``) and 22.0 ps (``s_axis_tvalid``)
    * - Hold margin at the functional outputs, SS and FF
      - 0 ps
-     - 83.4 and 41.0 ps (``m_axis_tdata``)
+     - 88.4 and 43.9 ps (``m_axis_tdata``)
    * - Hold margin at the scan ports in mode func, inputs and outputs, FF
      - 0 ps
-     - 21.3 and 51.9 ps
+     - 23.6 and 49.7 ps
    * - Hold slack inside the block, FF
-     - 0 ps
-     - +1.0 ps (an SRAM data input)
+     - 0 ps; 6 ps aim
+     - +7.9 ps (an SRAM data input)
    * - Static IR drop, VDD and VSS
      - 2.5% (17.5 mV)
-     - 2.21% (15.4 mV) and 1.57% (11.0 mV)
+     - 2.04% (14.3 mV) and 1.41% (9.9 mV)
    * - IR drop left to the top level, VDD and VSS
      - share of 2.5%
-     - 0.29% and 0.93%
+     - 0.46% and 1.09%
    * - Power at TT, workload run
      - none
-     - 92.5 mW
+     - 92.2 mW
    * - Scan chains: flops and output
      - 16 chains
      - 0 to 7: 564, not inverted; 8 to 15: 563, inverted
@@ -265,6 +274,5 @@ Known gaps
   ``test_mode`` are held low and have no arcs. Mode shift is timed flat
   with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
 - The SRAM has a typical view only, so its timing and power are
-  estimates, and sign-off puts a 10% derate on it.
-- Hold inside the block at FF is +1.0 ps at an SRAM data input, whose
-  timing view is typical only.
+  estimates, and sign-off puts a 10% derate on it. The worst hold
+  endpoint inside the block, +7.9 ps at FF, is an SRAM data input.

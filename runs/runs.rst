@@ -27,6 +27,10 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 016   4a4e286  2       GDS, release         +3.5      0         +1.0       0         0      33,162.6 um2 die
 017   b1549f8  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 018   5e26e07  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+019   736283d  2       Global route         +0.1      0         +10.0      0         n/a    33,162.6 um2 die
+020   a04905d  2       GDS, release         +4.5      0         +7.9       0         0      33,162.6 um2 die
+021   7ee47c7  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+022   a04905d  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -79,3 +83,25 @@ over 9,016 flops), while run 016's synthesis and placement shared the machine.
 
 Run 018 is the CI flow on a clean clone of commit 5e26e07, which records release 1.0:
 everything of run 017 passes again, in 843 s, with the machine otherwise idle.
+
+Run 019 is two trials of the clock schedule around the SRAMs and of the scan order by clock
+arrival, from run 016's placed database to global route (``019_clock_schedule_trial.rst``).
+Its slack is the flow's estimate at global route, not sign-off's. The second trial, the
+schedule of commit 736283d, brought the tree stage's hold buffers from 6,640 to 2,092 and
+global route's from 347 to 205, at a skew of 69.4 ps at SS on estimated parasitics.
+
+Run 020 is the release run of release 1.1 (``020_release_run.rst``): ``make signoff
+--record`` on a clean clone of commit 7ee47c7, the slew stage and the finish again at
+a93697a, and ``make release`` at a04905d, in the same checkout. The last sign-off ended
+SIGNOFF PASS with ``--release`` in both modes, with 2,489 hold buffers against run 016's
+7,003 and 80,562 placed cells.
+
+Run 021 is the CI flow on a clean clone of commit 7ee47c7, the first with the clock schedule,
+the scan order and the eco stage's budgets from the extracted tree: everything of run 018
+passes again, in 940 s (the floorplan check: 16 chains of 563 to 564 flops over 9,016 flops,
+as the chains are stitched at global placement), while run 020's synthesis and placement
+shared the machine.
+
+Run 022 is the CI flow on a clean clone of commit a04905d, the release commit of release 1.1:
+everything of run 021 passes again, in 1,128 s, while run 020's last sign-off shared the
+machine.
