@@ -523,13 +523,16 @@ The schedule follows from the SRAM's input timing:
   arrival, less 13 ps, plus the common path's pessimism credit. Every
   picosecond by which the SRAM pin comes after its launching register less
   13 ps must be made up by hold buffers, about 13 ps a BUFx2 at FF. In
-  release 1.0 the SRAM pins came about 35 ps after their launching
-  registers (late against early arrival at FF), and the tree stage put 3,354
-  hold buffers on SRAM inputs (``scripts/hold_buffers.tcl``, run 016).
-- **Setup at an SRAM input, SS.** The write paths run from a register
+  release 1.0 the SRAM pins came about 64 ps after their launching
+  registers (late against early arrival at FF, 219.2 against 155.6 ps on
+  average over the SRAM data inputs' hold buffers), and the tree stage put
+  3,354 hold buffers on SRAM inputs (``scripts/hold_buffers.tcl``, run
+  016).
+- **Setup at an SRAM input, SS.** The write-data paths run from a register
   straight to the pin and had 363 ps of setup slack at SS in release 1.0,
   so an SRAM pin moved earlier and its launching register moved later cost
-  setup nothing that binds. The read paths (``rd_out`` into registers)
+  setup nothing that binds there. The address and enable paths were not
+  measured apart; release 1.1's sign-off meets setup on every path. The read paths (``rd_out`` into registers)
   gain what the SRAM pin moves earlier.
 - **Skew.** With the registers at 245.0 to 304.8 ps at SS (release 1.0,
   extracted), no SRAM pin may come before 224.8 ps at SS. That is only

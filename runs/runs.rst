@@ -31,6 +31,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 020   a04905d  2       GDS, release         +4.5      0         +7.9       0         0      33,162.6 um2 die
 021   7ee47c7  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 022   a04905d  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+023   cc788f2  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -105,3 +106,6 @@ shared the machine.
 Run 022 is the CI flow on a clean clone of commit a04905d, the release commit of release 1.1:
 everything of run 021 passes again, in 1,128 s, while run 020's last sign-off shared the
 machine.
+
+Run 023 is the CI flow on a clean clone of commit cc788f2, which records release 1.1:
+everything of run 022 passes again, in 1,089 s, with the machine otherwise idle.

@@ -96,8 +96,9 @@ Results:
   database and its test on a broken tree. `make views` found every view up
   to date; `make views-bad` (9 broken inputs), `make excerpts-bad` (6) and
   `make hold-buffers-bad` (2) caught each broken input.
-- CI (`.ci/run`) passed on clean clones of 7ee47c7 (run 021, 940 s) and of
-  the release commit a04905d (run 022, 1,128 s).
+- CI (`.ci/run`) passed on clean clones of 7ee47c7 (run 021, 940 s), of
+  the release commit a04905d (run 022, 1,128 s) and of cc788f2, the commit
+  that records the release (run 023, 1,089 s).
 
 What changed from 1.0:
 
