@@ -12,8 +12,8 @@ ir_drop_pct = 2.5
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
+# SRAM power for IR analysis: the kit's SRAM Liberty charges each macro about 3.2 mW at
+# 1.125 GHz and 3.4 mW at 1.2 GHz, which covers the specification's 3 mW, so none is added
 
 # Clock: 1.125 GHz in func, scan shift at 100 MHz through the same pin
 [[timing.clock]]
