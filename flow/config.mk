@@ -21,7 +21,7 @@ endif
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = LANES $(LANES)
 export SDC_FILE = $(PROJECT_DIR)/constraints/jute_rsg_flow.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 889
+export ABC_CLOCK_PERIOD_IN_PS = 833
 
 # SRAM macro
 # fakeram_256x64 has no GDS in the platform, which GDS_ALLOW_EMPTY there already covers.
