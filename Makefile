@@ -133,8 +133,13 @@ utilization:
 	  openroad -no_init -no_splash -exit scripts/utilization.tcl > $(OWN_OUT)/$@.log 2>&1 || { tail -3 $(OWN_OUT)/$@.log; exit 1; }
 	tail -2 $(OWN_OUT)/$@.log
 
+# The slew guard's lookup of bracketed pin names, and the guard on broken reports
+.PHONY: slew-guard-bad
+slew-guard-bad: global_place
+	GUARD_DB=$(FLOW_RESULTS)/3_3_place_gp.odb bash tests/slew_guard_bad.sh
+
 # Everything CI runs
-ci: model bench mutants coverage early check-floorplan
+ci: model bench mutants coverage early check-floorplan slew-guard-bad
 
 # Full sign-off: the flow to GDS and the hand-off views, signoff's every check in both modes,
 # then the own checks. The views come first, since sign-off compares the committed ones under

@@ -35,11 +35,12 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.t
   supply_check.tcl) $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
 GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl) \
   $(FLOW_DIR)/lib/global_place.tcl
-CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.tcl scan_order.tcl)
+CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.tcl scan_order.tcl vt_lift.tcl \
+  slew_violators.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
-ECO_INPUTS = $(FLOW_DIR)/lib/eco.tcl $(FLOW_DIR)/lib/hold_eco.tcl
+ECO_INPUTS = $(addprefix $(FLOW_DIR)/lib/,eco.tcl hold_eco.tcl slew_violators.tcl)
 CLEAN_INPUTS = $(FLOW_DIR)/lib/route_clean.tcl
-SLEW_INPUTS = $(FLOW_DIR)/lib/slew_eco.tcl
+SLEW_INPUTS = $(addprefix $(FLOW_DIR)/lib/,slew_eco.tcl slew_violators.tcl)
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.

@@ -240,16 +240,11 @@ detailed_placement
 # extracted parasitics, against 320 ps. Each such net gets a buffer that takes the half of
 # its loads farthest from the driver.
 set split_master [lindex [get_lib_cells */BUFx12f_ASAP7_75t_L] 0]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set slew_report [sta::redirect_string_end]
+source [file join [file dirname [info script]] slew_violators.tcl]
 set split_nets [dict create]
-foreach line [split $slew_report "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL" || $pin eq ""} continue
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} continue
+dict for {pin_name entry} [slew_violator_pins] {
+  lassign $entry kind iterm
+  if {$kind ne "cell" || [$iterm getNet] eq "NULL"} continue
   set net [$iterm getNet]
   if {[$net getSigType] ne "CLOCK" && ![$net isDoNotTouch] && [$net getFirstOutput] ne "NULL"} {
     dict set split_nets [$net getName] 1

@@ -352,10 +352,15 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 
-# Repair hold fully and setup on the worst tenth of the failing endpoints
-# Setup misses come from long paths in the logic, which repair cannot close here. The bound
-# keeps the stage to a reasonable run time.
-repair_timing_helper -setup -repair_tns 10
+# Lift RVT cells on critical cones to LVT
+source [file join [file dirname $::env(POST_CTS_TCL)] vt_lift.tcl]
+vt_lift [expr {[info exists ::env(VT_LIFT_SLACK)] ? $::env(VT_LIFT_SLACK) : 20.0}] 3
+puts "post_cts: after the flavour lift"
+report_worst_slack -max
+report_tns -max
+
+# Repair setup and hold on every failing endpoint
+repair_timing_helper -setup
 repair_timing_helper -hold
 
 # Legalize the repair buffers
@@ -363,20 +368,19 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
-# List the pins over their slew limit, one net each
+# List the nets over their slew limit, one pin each
+source [file join [file dirname $::env(POST_CTS_TCL)] slew_violators.tcl]
 proc slew_violator_nets {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set nets [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set iterm [[ord::get_db_block] findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      utl::warn FLW 913 "slew miss at $pin_name, which is not a cell pin"
+  dict for {pin_name entry} [slew_violator_pins] {
+    lassign $entry kind term
+    if {$kind eq "port"} {
+      utl::warn FLW 914 "slew miss at the port $pin_name left to the port budget"
       continue
     }
-    dict set nets [[$iterm getNet] getName] $pin_name
+    if {[$term getNet] ne "NULL"} {
+      dict set nets [[$term getNet] getName] $pin_name
+    }
   }
   return $nets
 }

@@ -10,12 +10,17 @@
 # arrival) before the latest arrival still left. So every link launches from a register whose
 # clock arrives no more than the window before its successor's, and a clock-gate branch is
 # only left, at a cost of SCAN_ORDER_BRANCH_COST um, where placement gives no nearer choice.
-# The order is written to scan_chains_cts.txt beside scan_chains.txt.
+# The nearest-first order strands a few registers until the end of a chain, and in run 020
+# one such link crossed the die and broke the slew limit at SS. So every register on a link
+# longer than SCAN_ORDER_MAX_LINK um is then moved to the cheapest place in its chain where
+# both its new links are within the bound and keep the window. The order is written to
+# scan_chains_cts.txt beside scan_chains.txt.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set window [expr {[info exists ::env(SCAN_ORDER_WINDOW)] ? $::env(SCAN_ORDER_WINDOW) : 12.0}]
 set branch_cost [expr {([info exists ::env(SCAN_ORDER_BRANCH_COST)] ? $::env(SCAN_ORDER_BRANCH_COST) : 10.0) * $dbu}]
+set max_link [expr {([info exists ::env(SCAN_ORDER_MAX_LINK)] ? $::env(SCAN_ORDER_MAX_LINK) : 40.0) * $dbu}]
 
 # Read the placement order
 set chain_file [file join $::env(RESULTS_DIR) scan_chains.txt]
@@ -96,14 +101,96 @@ proc scan_order_cost {members arrivals} {
   }
   return [list $rises $worst $total]
 }
+# Total and longest link of a chain, register to register
 proc scan_order_length {members} {
   set length 0
+  set longest 0
   for {set i 1} {$i < [llength $members]} {incr i} {
     lassign [scan_order_centre [lindex $members [expr {$i - 1}]]] x0 y0
     lassign [scan_order_centre [lindex $members $i]] x1 y1
-    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set link [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    incr length $link
+    set longest [expr {max($longest, $link)}]
   }
-  return $length
+  return [list $length $longest]
+}
+
+# Move registers off links longer than the bound
+# The first register, next to scan_in, and the end register stay where they are.
+proc scan_order_distance {a b} {
+  lassign [scan_order_centre $a] x0 y0
+  lassign [scan_order_centre $b] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+proc scan_order_relocate {order arrivals window bound} {
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set moved 0
+    for {set i 1} {$i < [llength $order] - 1} {incr i} {
+      set register [lindex $order $i]
+      set previous [lindex $order [expr {$i - 1}]]
+      set next [lindex $order [expr {$i + 1}]]
+      if {max([scan_order_distance $previous $register], [scan_order_distance $register $next]) <= $bound} continue
+      if {[dict get $arrivals $next] > [dict get $arrivals $previous] + $window} continue
+      if {[scan_order_distance $previous $next] > $bound} continue
+      set arrival [dict get $arrivals $register]
+      set rest [lreplace $order $i $i]
+      set best -1
+      set best_added 0
+      for {set j 0} {$j < [llength $rest] - 1} {incr j} {
+        set a [lindex $rest $j]
+        set b [lindex $rest [expr {$j + 1}]]
+        if {$arrival > [dict get $arrivals $a] + $window || [dict get $arrivals $b] > $arrival + $window} continue
+        set to_a [scan_order_distance $a $register]
+        set to_b [scan_order_distance $register $b]
+        if {$to_a > $bound || $to_b > $bound} continue
+        set added [expr {$to_a + $to_b - [scan_order_distance $a $b]}]
+        if {$best < 0 || $added < $best_added} {
+          set best $j
+          set best_added $added
+        }
+      }
+      if {$best < 0} continue
+      set order [linsert $rest [expr {$best + 1}] $register]
+      incr ::scan_order_relocated
+      incr moved
+    }
+    if {$moved == 0} break
+  }
+
+  # Split the links still past the bound, the link into the end register among them
+  # A register from elsewhere in the chain goes into the link where it shortens it most.
+  # The window gives way here: a rise at one link costs a hold buffer, a long link the slew.
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    for {set tries 0} {$tries < 4} {incr tries} {
+      set a [lindex $order [expr {$i - 1}]]
+      set b [lindex $order $i]
+      set link [scan_order_distance $a $b]
+      if {$link <= $bound} break
+      set best -1
+      set best_span $link
+      for {set k 1} {$k < [llength $order] - 1} {incr k} {
+        if {$k == $i - 1 || $k == $i} continue
+        set register [lindex $order $k]
+        set span [expr {max([scan_order_distance $a $register], [scan_order_distance $register $b])}]
+        if {$span >= $best_span} continue
+        set previous [lindex $order [expr {$k - 1}]]
+        set next [lindex $order [expr {$k + 1}]]
+        if {[scan_order_distance $previous $next] > $bound} continue
+        set best $k
+        set best_span $span
+      }
+      if {$best < 0} break
+      set register [lindex $order $best]
+      set order [lreplace $order $best $best]
+      if {$best < $i} {
+        incr i -1
+      }
+      set order [linsert $order $i $register]
+      incr i
+      incr ::scan_order_relocated
+    }
+  }
+  return $order
 }
 
 # Order each chain
@@ -116,6 +203,9 @@ set before_worst 0.0
 set after_worst 0.0
 set crossings_before 0
 set crossings_after 0
+set before_longest 0
+set after_longest 0
+set ::scan_order_relocated 0
 set new_chains [dict create]
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $chain]
@@ -159,6 +249,7 @@ foreach chain [lsort -integer [dict keys $chains]] {
       }
       incr index
     }
+
     set inst [lindex $left $best 1]
     set left [lreplace $left $best $best]
     lappend order $inst
@@ -166,12 +257,15 @@ foreach chain [lsort -integer [dict keys $chains]] {
     set current_branch [dict get $branch [$inst getName]]
   }
   lappend order $end
+  set order [scan_order_relocate $order $arrivals $window $max_link]
 
   foreach {list_name members_list} [list before $members after $order] {
     lassign [scan_order_cost $members_list $arrivals] rises worst total
     incr ${list_name}_rises $rises
     set ${list_name}_worst [expr {max([set ${list_name}_worst], $worst)}]
-    incr ${list_name}_length [scan_order_length $members_list]
+    lassign [scan_order_length $members_list] length longest
+    incr ${list_name}_length $length
+    set ${list_name}_longest [expr {max([set ${list_name}_longest], $longest)}]
     for {set i 1} {$i < [llength $members_list]} {incr i} {
       if {[dict get $branch [[lindex $members_list $i] getName]] ne [dict get $branch [[lindex $members_list [expr {$i - 1}]] getName]]} {
         incr crossings_${list_name}
@@ -265,4 +359,20 @@ puts [format "scan order: links that rise in clock arrival %d -> %d, largest ris
   $before_rises $after_rises $before_worst $after_worst $window]
 puts [format "scan order: clock-gate branch crossings %d -> %d, link length %.0f -> %.0f um, %d buffers removed" \
   $crossings_before $crossings_after [expr {double($before_length) / $dbu}] [expr {double($after_length) / $dbu}] $removed]
+foreach chain [lsort -integer [dict keys $new_chains]] {
+  set members [dict get $new_chains $chain]
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set from [lindex $members [expr {$i - 1}]]
+    set to [lindex $members $i]
+    set link [scan_order_distance $from $to]
+    if {$link > $max_link} {
+      puts [format "scan order: chain %d link %d of %d is %.1f um, %s (%.1f ps) to %s (%.1f ps)" $chain $i \
+        [expr {[llength $members] - 1}] [expr {double($link) / $dbu}] [$from getName] [dict get $arrivals $from] \
+        [$to getName] [dict get $arrivals $to]]
+    }
+  }
+}
+puts [format "scan order: longest link %.1f -> %.1f um (bound %.1f um, %d registers moved off longer links)" \
+  [expr {double($before_longest) / $dbu}] [expr {double($after_longest) / $dbu}] [expr {double($max_link) / $dbu}] \
+  $::scan_order_relocated]
 puts "scan order: chain order in $out_file"

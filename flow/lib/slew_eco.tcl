@@ -63,25 +63,18 @@ proc worst_slack {corner min_max} {
   return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $min_max]]
 }
 
-# The pins over the limit, as database terminals
-# The report names pins without the escapes that the database keeps before brackets.
+# The pins over the limit, as instance and pin
 set_max_transition $limit [current_design]
+source [file join [file dirname [info script]] slew_violators.tcl]
 proc slew_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators
-  set text [sta::redirect_string_end]
   set found [dict create]
-  foreach line [split $text "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name slew]} continue
-    regexp {^(.*)/([^/]+)$} $pin_name -> inst_name mterm
-    set inst [[ord::get_db_block] findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [[ord::get_db_block] findInst [regsub -all {([][])} $inst_name {\\\1}]]
+  dict for {pin_name entry} [slew_violator_pins] {
+    lassign $entry kind term slew
+    if {$kind eq "port"} {
+      utl::error FLW 970 "slew_eco: the port $pin_name is over the limit"
     }
-    if {$inst eq "NULL"} {
-      utl::error FLW 970 "slew_eco: no instance for the pin $pin_name"
-    }
-    dict set found "[$inst getName]/$mterm" [list $inst $mterm $slew]
+    set inst [$term getInst]
+    dict set found "[$inst getName]/[[$term getMTerm] getName]" [list $inst [[$term getMTerm] getName] $slew]
   }
   return $found
 }
