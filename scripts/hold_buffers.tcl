@@ -44,23 +44,59 @@ proc env_or {name default} {
   return $default
 }
 
+# Name a path from the checkout's root
+# A relative path is taken from the root. Links are not followed, because build/ is usually a link
+# into a cache folder and the table must not name the machine. A path outside the checkout stays
+# absolute, as given.
+proc absolute_path {path base} {
+  set parts {}
+  foreach part [file split [file join $base $path]] {
+    if {$part eq ".."} {
+      if {[llength $parts] > 1} {
+        set parts [lrange $parts 0 end-1]
+      }
+    } elseif {$part ne "."} {
+      lappend parts $part
+    }
+  }
+  return [file join {*}$parts]
+}
+set root [file dirname [file dirname [absolute_path [info script] [pwd]]]]
+proc checkout_path {path} {
+  set full [absolute_path $path $::root]
+  if {$full eq $::root} {
+    return .
+  }
+  if {[string first $::root/ $full] == 0} {
+    return [string range $full [string length $::root/] end]
+  }
+  return $full
+}
+cd $root
+
 # Check the inputs
 foreach name {HOLD_DB HOLD_SPEF} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     fail "$name must be set"
   }
 }
-if {![file readable $::env(HOLD_DB)]} {
-  fail "cannot read $::env(HOLD_DB)"
+set database [checkout_path $::env(HOLD_DB)]
+if {![file readable $database]} {
+  fail "cannot read $database"
 }
-if {$::env(HOLD_SPEF) ne "placement" && ![file readable $::env(HOLD_SPEF)]} {
-  fail "cannot read $::env(HOLD_SPEF)"
+set parasitics $::env(HOLD_SPEF)
+if {$parasitics ne "placement"} {
+  set parasitics [checkout_path $parasitics]
+  if {![file readable $parasitics]} {
+    fail "cannot read $parasitics"
+  }
 }
 set stage_dbs [dict create]
 foreach item [env_or HOLD_STAGES ""] {
   if {![regexp {^(tree|grt)=(.+)$} $item -> stage path]} {
     fail "HOLD_STAGES entry '$item' is not tree=<db> or grt=<db>"
   }
+  set path [checkout_path $path]
   if {![file readable $path]} {
     fail "cannot read $path"
   }
@@ -73,11 +109,11 @@ set corner [string tolower [env_or HOLD_CORNER ff]]
 if {$corner ni {ss ff tt}} {
   fail "HOLD_CORNER must be ss, ff or tt"
 }
-set sdc [env_or HOLD_SDC constraints/jute_rsg_func.sdc]
+set sdc [checkout_path [env_or HOLD_SDC constraints/jute_rsg_func.sdc]]
 if {![file readable $sdc]} {
   fail "cannot read $sdc"
 }
-set report [env_or HOLD_REPORT build/own/hold_buffers.txt]
+set report [checkout_path [env_or HOLD_REPORT build/own/hold_buffers.txt]]
 set title [env_or HOLD_TITLE ""]
 set hold_pattern {(^|/)hold(_eco_)?[0-9]+$}
 
@@ -103,16 +139,16 @@ set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
 suppress_message STA 1212
 source scripts/corner_libraries.tcl
 read_corner_libraries [string toupper $corner]
-read_db $::env(HOLD_DB)
+read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
-if {$::env(HOLD_SPEF) eq "placement"} {
+if {$parasitics eq "placement"} {
   source flow/lib/setup.tcl
   estimate_parasitics -placement
 } else {
-  read_spef $::env(HOLD_SPEF)
+  read_spef $parasitics
 }
 report_worst_slack -min
 
@@ -318,7 +354,7 @@ foreach inst [$block getInsts] {
   dict lappend endpoints $key [list $pin_name $launch $capture]
 }
 if {$buffers == 0} {
-  fail "no hold buffer in $::env(HOLD_DB)"
+  fail "no hold buffer in $database"
 }
 
 # Write the table
@@ -355,8 +391,8 @@ proc table_row {out key counts endpoint_count {extra ""}} {
 if {$title ne ""} {
   puts $out $title
 }
-puts $out "Hold buffers of $::env(HOLD_DB)"
-puts $out "Written by scripts/hold_buffers.tcl, corner $corner, constraints $sdc, parasitics $::env(HOLD_SPEF)"
+puts $out "Hold buffers of $database"
+puts $out "Written by scripts/hold_buffers.tcl, corner $corner, constraints $sdc, parasitics $parasitics"
 puts $out "Clock arrivals in ps at the launching register (early) and the capturing register (late) of the"
 puts $out "worst hold path to each buffer's first endpoint (min, mean, max over the buffers of a class)."
 puts $out ""

@@ -13,6 +13,19 @@ VDD_VOLTS = 0.7
 TILE_UM = 10
 GRID_TEXT = "72 feed points per net on M9, 40 um apart; M7 straps at 10 um"
 VOLTAGE_HEADER = "Instance,Terminal,Layer,X location,Y location,Voltage"
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+# Name a path from the checkout's root
+# A relative path is taken from the root. Links are not followed, because build/ is usually a link
+# into a cache folder and the excerpts must not name the machine. A path outside the checkout
+# stays absolute, as given.
+def checkout_path(path):
+    full = os.path.normpath(os.path.join(ROOT, path))
+    inside = os.path.relpath(full, ROOT)
+    if inside == os.pardir or inside.startswith(os.pardir + os.sep):
+        return full
+    return inside
 
 
 def say(message):
@@ -88,7 +101,8 @@ def schedule_section(path, database, parasitics):
     number = starts[0]
     found = re.fullmatch(r"clock schedule: measured on (\S+) \((\S+)\)", lines[number])
     if (os.path.basename(found.group(1)), os.path.basename(found.group(2))) != (database, parasitics):
-        stop(f"{path}: measured on {found.group(1)} with {found.group(2)}, not on the clock reports' database")
+        stop(f"{path}: measured on {os.path.basename(found.group(1))} with {os.path.basename(found.group(2))},"
+             f" not on the clock reports' {database} with {parasitics}")
     block = ["", "== schedule: late arrival at SS and early arrival at FF, min mean max in ps, both corners loaded"
              " (scripts/clock_schedule_check.tcl, make clock-schedule)"]
     for offset, group in enumerate(["sram", "write", "flop"]):
@@ -214,6 +228,11 @@ def main():
         stop(f"run '{args.run}' is not a three-digit number")
     if not re.fullmatch(r"[0-9a-f]{7,40}", args.commit):
         stop(f"commit '{args.commit}' is not a hash")
+
+    # Work from the checkout's root, so that every path read or written is named from there
+    args.build = checkout_path(args.build)
+    args.out = checkout_path(args.out)
+    os.chdir(ROOT)
 
     # Read every input before any file is written
     excerpts = {

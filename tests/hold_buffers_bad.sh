@@ -3,7 +3,9 @@
 #
 # Runs scripts/hold_buffers.tcl with a stage database left out, and on a database from
 # before the clock tree, which holds no hold buffer. Each run must fail with its message and
-# write no table. Fails when the script passes a broken input or cannot run.
+# write no table. A last run on the intact inputs, named by absolute paths through the build
+# link, must write a table that names no absolute path. Fails when the script passes a broken
+# input, writes an absolute path or cannot run.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -48,6 +50,27 @@ census placed HOLD_DB="$results/3_place.odb" HOLD_STAGES="tree=$results/4_cts.od
     HOLD_SPEF=placement
 expect_failure placed "no hold buffer in" $?
 
-echo "hold_buffers_bad: $passed of $((passed + failed)) broken inputs caught"
+# The intact inputs named by their absolute paths, through the build link
+checkout=$(pwd)
+case $results in
+    /*) named=$results ;;
+    *) named=$checkout/$results ;;
+esac
+resolved=$(cd "$results" && pwd -P)
+census absolute HOLD_DB="$named/6_final.odb" HOLD_STAGES="tree=$named/4_cts.odb grt=$named/5_1_grt.odb" \
+    HOLD_SPEF="$named/6_final.spef"
+status=$?
+leaks=$( { grep -H -F -e "$checkout/" -e "$resolved/" "$out/absolute.log" "$out/absolute.txt"
+           grep -H -E "(^|[[:space:](=,'\"])/[[:alnum:]_.]" "$out/absolute.txt"; } 2>/dev/null | awk '!seen[$0]++')
+if [ $status -eq 0 ] && [ -s "$out/absolute.txt" ] && [ -z "$leaks" ]; then
+    echo "hold_buffers_bad: absolute paths kept out of the table: $(sed -n 1p "$out/absolute.txt")"
+    passed=$((passed + 1))
+else
+    echo "hold_buffers_bad: absolute paths NOT kept out (status $status, see $out/absolute.log):"
+    printf '%s\n' "$leaks" | sed 's/^/    /'
+    failed=$((failed + 1))
+fi
+
+echo "hold_buffers_bad: $passed of $((passed + failed)) cases passed"
 [ "$failed" -eq 0 ] || { echo "hold_buffers_bad: FAIL"; exit 1; }
 echo "hold_buffers_bad: PASS"

@@ -112,5 +112,28 @@ excerpts no_write_group
 expect_failure no_write_group "FAIL, .*clock-schedule\.log:[0-9]+: write group expected" $?
 mv "$schedule.saved" "$schedule"
 
+# Name the finished build by its absolute path, through its link
+echo "run_excerpts_bad: build named by its absolute path"
+checkout=$(pwd)
+case $build in
+    /*) named=$build ;;
+    *) named=$checkout/$build ;;
+esac
+resolved=$(cd "$build" && pwd -P)
+rm -rf "$work/out"
+python3 scripts/run_excerpts.py --run 999 --commit 0000000 --build "$named" --out "$work/out" \
+    --variant "$variant" > "$work/absolute.log" 2>&1
+status=$?
+leaks=$( { grep -H -F -e "$checkout/" -e "$resolved/" "$work/absolute.log" "$work"/out/*.txt
+           grep -H -E "(^|[[:space:](=,'\"])/[[:alnum:]_.]" "$work"/out/*.txt; } 2>/dev/null | awk '!seen[$0]++')
+if [ $status -eq 0 ] && [ "$(ls "$work/out" | wc -l)" -eq 5 ] && [ -z "$leaks" ]; then
+    echo "run_excerpts_bad: absolute build path kept out of the excerpts and the log"
+    passed=$((passed + 1))
+else
+    echo "run_excerpts_bad: absolute build path written (exit $status):"
+    printf '%s\n' "$leaks" | sed "s|^$work/||; s/^/    /"
+    failed=$((failed + 1))
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
