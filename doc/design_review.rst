@@ -5,10 +5,12 @@ The architecture was reviewed before design work began, by working
 concrete cases through it: area and pin counts against the floorplan,
 timing budgets across boundaries and corners, the clock and power plans,
 and the design's own hazards. A second reading of the plan and the
-requirements added the cases R-1 to R-3. Each finding that held is listed
-below with its severity, the fix and the test or run that covers it. The
-last column names the bench run (``+test=...``), model report or flow
-step, so you can rerun it.
+requirements added the cases R-1 to R-3. The plans of releases 1.1 and 1.2
+were read in the same way, which gave CS-1 to CS-5 and SG-1 to SG-5. IF-1
+corrects a bound that the interface document stated wrongly. Each finding
+that held is listed below with its severity, the fix and the test or run
+that covers it. The last column names the bench run (``+test=...``), model
+report or flow step, so you can rerun it.
 
 Findings
 --------
@@ -212,6 +214,88 @@ Findings
      - The targets are sign-off's: inputs +19.7 ps and outputs +53.6 ps
        of hold at FF.
      - The release run's sign-off hold items at the ports.
+   * - SG-1
+     - Release 1.2 adds ``signoff/jute_rsg_1200.limits.toml`` to the locked
+       limits. Sign-off's ``lock`` check then fails at the release commits
+       of 1.0 (4a4e286) and 1.1 (a04905d), which hold no copy of the new
+       file, so ``make release`` at either fails beside the new lock. CI on
+       main fails the same way from the change of the lock until the copies
+       land.
+     - Blocks
+     - The locked copies and ``signoff/jute_rsg_1200.toml`` land in the
+       first commit of release 1.2. Releases 1.0 and 1.1 are rebuilt in a
+       clone with no lock beside it, where ``lock`` does not apply, and the
+       README says that their lock was compared when they were released.
+     - CI on the first commit of release 1.2; the README's rebuild
+       instructions for 1.0 and 1.1.
+   * - SG-2
+     - ``design.json`` gives ``clk`` a period of 0.889 ns, so every bench
+       run, the workload included, runs at 0.889 ns. Sign-off's power check
+       wants the main clock within 1% of the power mode's period, 0.833 ns
+       for ``jute_rsg_1200``, so power fails on ``period/clk`` and static
+       IR cannot run at the 1.2 GHz grade.
+     - Blocks the 1.2 GHz grade
+     - ``signoff/jute_rsg_1200.toml`` sets ``[power] workload =
+       "test=workload +period_ns=0.833"``. The testbench takes its period
+       from ``+period_ns``, and the workload's own plusarg replaces the
+       period of ``design.json``.
+     - Sign-off's power and ir checks of ``jute_rsg_1200``.
+   * - SG-3
+     - At 0.833 ns every register-to-register path loses 56 ps, so the
+       butterfly path from stage2_diff0 to stage3_subtract_sum (+4.5 ps in
+       release 1.1) reads about -51.5 ps. Delaying its capture register
+       (about 273 ps at SS) by 51.5 ps puts it at about 325 ps, 94 ps after
+       the earliest sink (an SRAM clock pin at 231.0 ps), against the
+       schedule's 72 ps and the limit of 80 ps. Advancing the launch
+       register instead takes the same 51.5 ps from the stage 1 to stage 2
+       paths.
+     - Costs margin
+     - A register moves only inside the schedule's window, and only where
+       the neighbouring stage has the slack. The paths are closed first by
+       RVT to LVT swaps on the critical cones (about 80 ps on this path),
+       then by SLVT within the 28% limit and by sizing.
+     - The clock script's schedule check on every tree build; sign-off
+       setup at SS in both grades.
+   * - SG-4
+     - Sign-off adds ``macro_mw`` to the power of each macro's own Liberty
+       model, and the kit's SRAM Liberty already charges about 3.2 mW per
+       macro at 1.125 GHz. The locked 3.0 mW therefore counted every SRAM
+       twice in releases 1.0 and 1.1 (61.77 mW counted for the ten), and
+       3.2 mW at 1.2 GHz would repeat it.
+     - Minor (static IR pessimistic, power overstated by about 30 mW)
+     - Both locked limits files add nothing for the SRAMs. The Liberty
+       figure (3.2 mW at 1.125 GHz, 3.4 mW at 1.2 GHz) covers the
+       specification's 3 mW per SRAM. Standard-cell power (sign-off's total
+       less the ten SRAMs) is compared like for like, against 30.47 mW at
+       1.125 GHz in release 1.1, with at most 5% more in release 1.2.
+     - Sign-off's power and ir checks at both grades; the README's power
+       rows, which state the correction.
+   * - SG-5
+     - The plan kept release 1.1's scan chains, but a new placement and
+       tree change them. Chains are stitched from placement strips and
+       reordered by clock arrival after the tree, so the chain file and the
+       slice report change, and ``rebuilt`` fails until they are committed
+       again.
+     - Minor
+     - The chain count, the scan ports and the chain balance stay those of
+       release 1.1. The chain order and the views are rebuilt, and the
+       integration notes say that the chain file changed.
+     - ``rebuilt`` at the release; the scan shift simulation through all
+       16 chains on the routed netlist.
+   * - IF-1
+     - Rule 2 of the interface document said that six requests can be
+       outstanding. With a set for M = 6 loaded and ``m_axis_tready`` held
+       low, ten back-to-back M = 6 requests have the tlast words of
+       requests 1 to 7 accepted, and that of request 8 waits until the last
+       beat of pilot 1 leaves. Pilot 1 fits wholly in the output register
+       and skid buffer of the shaper and pilot 2 in its beat register and
+       pipeline, so the engine goes idle and takes pilot 3 while the queue
+       holds four more.
+     - Minor (documentation)
+     - Rule 2 now gives seven as the bound and says that it needs a pilot
+       of 6 or 12 bins behind the one on m_axis. The RTL is unchanged.
+     - None. The testbench is locked for release 1.2 and does not check the
+       bound, so a bench check of it is an open item.
 
 Final state at release 1.0
 --------------------------
@@ -366,3 +450,43 @@ the findings of the release 1.1 plan:
      - Closed
      - Sign-off's hold at FF at the outputs +56.3 ps against 1.0's
        +53.6 ps; at the inputs +22.0 ps against +19.7 ps (run 020).
+
+Final state at release 1.2
+--------------------------
+
+Release 1.2 changes neither the RTL nor the testbench. The findings of the
+release 1.2 plan stay open until its release run, which gives their
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 76
+
+   * - Id
+     - Final state
+     - Test or run, and result
+   * - SG-1
+     - Open until the release run
+     - CI on the first commit of release 1.2 (5d6b465); releases 1.0 and
+       1.1 rebuilt from the README's instructions in a clone with no lock
+       beside it.
+   * - SG-2
+     - Open until the release run
+     - Sign-off's power and ir checks of ``jute_rsg_1200``, with the
+       workload at 0.833 ns.
+   * - SG-3
+     - Open until the release run
+     - The schedule check on every tree build; sign-off setup at SS in both
+       grades.
+   * - SG-4
+     - Open until the release run
+     - Sign-off's power and ir checks at both grades; standard-cell power
+       against release 1.1's 30.47 mW; the README's power rows.
+   * - SG-5
+     - Open until the release run
+     - ``rebuilt`` at the release; the scan shift simulation through all 16
+       chains on the routed netlist.
+   * - IF-1
+     - Open
+     - Rule 2 of the interface document gives the bound of seven. No bench
+       run checks it, because the testbench is locked for release 1.2.

@@ -186,12 +186,21 @@ the queue or a port.
    set. If that set's length differs from the request's M, or no set has
    been completed, the request is rejected with code 6 and produces no
    output.
-2. Accepted requests enter a queue of four. A request leaves the queue
-   when its sequence fill starts, so with a pilot still being sent and the
-   next one in the engine, six requests can be outstanding. When the queue
-   is full, the request's tlast word is not accepted (``s_axis_tready``
-   low) until an entry frees. Requests run strictly one at a time, in
-   order.
+2. Accepted requests enter a queue of four. A request leaves the queue when
+   its sequence fill starts. The engine takes the next request once the
+   last bin of the current pilot has entered the shaper, whose pipeline and
+   output registers hold up to three beats and seven further bins. An
+   accepted request is outstanding from its tlast word until the last beat
+   of its pilot has been sent, and at most seven can be outstanding: four
+   in the queue, one in the engine and two in the shaper. Two pilots can
+   only be in the shaper together when the later one is short enough to
+   fit in it whole. For example, with a set
+   for M = 6 loaded and ``m_axis_tready`` held low, ten back-to-back M = 6
+   requests have the tlast words of requests 1 to 7 accepted, and that of
+   request 8 is not accepted before the last beat of pilot 1 has been sent.
+   When the queue is full, the request's tlast word is not accepted
+   (``s_axis_tready`` low) until an entry frees. Requests run through the
+   engine strictly one at a time, in order.
 3. A request's binding is released at its m_axis beat with tlast,
    because the shaper reads the store's cosines until then.
 4. A twiddle load always writes the store that does not hold the most
