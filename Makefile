@@ -145,9 +145,16 @@ ci: model bench mutants coverage early check-floorplan slew-guard-bad
 # then the own checks. The views come first, since sign-off compares the committed ones under
 # release/ with them. Every own check runs even when one fails (make -k), and any failure fails
 # the target. SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# Both speed grades are signed off on the one layout, each into a folder of its own.
+SIGNOFF_GRADES := jute_rsg jute_rsg_1200
 signoff: finish views
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/jute_rsg $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory -k own-checks
+	@status=0; for grade in $(SIGNOFF_GRADES); do \
+	  echo "signoff: $$grade"; \
+	  signoff run signoff/$$grade.toml -D variant=$(FLOW_VARIANT) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$$grade \
+	    $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
 
 # The release: sign-off with its release bars (nothing may be open), then the checksums of the
 # large views for the README's release section

@@ -19,7 +19,7 @@ views_relative = $(patsubst $(VIEWS_PROJECT_DIR)/%,%,$(1))
 views_openroad = cd $(VIEWS_PROJECT_DIR) && VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_OUT) $(1) \
   openroad -no_init -no_splash -threads $(VIEWS_THREADS) -exit $(VIEWS_SCRIPT)
 
-VIEWS_TEXT := jute_rsg.lef jute_rsg_ss.lib jute_rsg_ff.lib jute_rsg_func.sdc jute_rsg_shift.sdc \
+VIEWS_TEXT := jute_rsg.lef jute_rsg_ss.lib jute_rsg_ff.lib jute_rsg_func.sdc jute_rsg_1200_func.sdc jute_rsg_shift.sdc \
   jute_rsg_slice_displacement.rpt jute_rsg_scan_chains.txt
 VIEWS_LARGE := jute_rsg.gds jute_rsg.v jute_rsg_ss.spef jute_rsg_ff.spef
 VIEWS_OTHER := jute_rsg_slice_sites.txt slice_registers.tcl

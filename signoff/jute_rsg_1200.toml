@@ -91,3 +91,33 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and the 16 chains are stitched after global placement"
+
+# Hand-off views of this grade: the committed copies under release/ equal the ones that
+# make views builds. Only the functional constraints differ from the 1.125 GHz grade's.
+[[rebuilt]]
+committed = "release/jute_rsg.lef"
+built = "build/views/jute_rsg.lef"
+
+[[rebuilt]]
+committed = "release/jute_rsg_ss.lib"
+built = "build/views/jute_rsg_ss.lib"
+
+[[rebuilt]]
+committed = "release/jute_rsg_ff.lib"
+built = "build/views/jute_rsg_ff.lib"
+
+[[rebuilt]]
+committed = "release/jute_rsg_1200_func.sdc"
+built = "build/views/jute_rsg_1200_func.sdc"
+
+[[rebuilt]]
+committed = "release/jute_rsg_shift.sdc"
+built = "build/views/jute_rsg_shift.sdc"
+
+[[rebuilt]]
+committed = "release/jute_rsg_slice_displacement.rpt"
+built = "build/views/jute_rsg_slice_displacement.rpt"
+
+[[rebuilt]]
+committed = "release/jute_rsg_scan_chains.txt"
+built = "build/views/jute_rsg_scan_chains.txt"
