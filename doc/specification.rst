@@ -416,12 +416,18 @@ lengths stay as they were. From ``scan_in`` on, the next flop is the
 nearest one whose early clock arrival at FF is within 12 ps of the latest
 arrival still left, with 10 um added to the distance of a flop on another
 clock-gate branch. So no link launches from a flop whose clock arrives
-more than 12 ps before its successor's. At equal arrivals a scan link's
+more than 12 ps before its successor's, but for the long links below. At equal arrivals a scan link's
 hold at FF has about 30 ps to spare (about 35 ps of clock to QN and wire,
 an SI hold time of about -3 ps, and 8 ps of uncertainty), which covers a
 step of 12 ps and the derates' pessimism without buffers. A chain leaves a
 clock-gate branch only where placement gives no nearer flop on it. No lockup latch
-is used. The order after the clock tree is ``scan_chains_cts.txt``
+is used. Nearest-first ordering strands a few flops until a chain's end, so
+each flop on a link longer than 40 um is then moved to the place in its
+chain where both its new links are within 40 um and keep the 12 ps step,
+and a link still longer gets a flop from elsewhere in the chain where that
+shortens it most, whatever the step. Links into a chain's end flop can stay
+longer, because the end flop is fixed, and the script reports every link
+over 40 um and the longest. The order after the clock tree is ``scan_chains_cts.txt``
 beside the database; the one of global placement stays as
 ``scan_chains.txt``, which the floorplan check reads. Scan ports stand in
 the RTL, with ``scan_out`` tied low there. The kit's scan flops have only
@@ -585,20 +591,43 @@ channel between facing SRAMs holds a strap of each net: at a 20 um pitch
 only. The parent feeds the mesh at points on its M9 straps, 40 um apart,
 each with a pad-wide feed, and sign-off uses exactly those points as the
 sources. The static IR-drop limit is 2.5% of 0.7 V (17.5 mV) per rail, at
-the workload's power with 3 mW per SRAM.
+each speed grade's own workload power. The SRAMs' power comes from their
+Liberty view, about 3.2 mW each at 1.125 GHz and 3.4 mW at 1.2 GHz, which
+covers the 3 mW per SRAM of the requirements. Releases 1.0 and 1.1 added
+3 mW per SRAM on top of it, so their power and IR figures counted the SRAMs
+twice.
 
 Timing budgets
 --------------
 
-The period is 889 ps with 27 ps of setup uncertainty. Port budgets count
-from the mean clock arrival at the block's registers, so a west input
-leaves 889 - 27 - 355 = 507 ps inside the block, and an east output leaves
-889 - 27 - 400 = 462 ps for clock-to-output, the output buffer and the
-wire to the pin. The m_axis output registers must therefore sit at the
+The block has two speed grades on one layout: 1.125 GHz (889 ps) and
+1.2 GHz (833 ps), each with 27 ps of setup uncertainty and the same port
+budgets. The flow closes at 833 ps, and every check that depends on the
+period is looser at 889 ps. Port budgets count from the mean clock arrival
+at the block's registers, so at 833 ps a west input leaves
+833 - 27 - 355 = 451 ps inside the block, and an east output leaves
+833 - 27 - 400 = 406 ps for clock-to-output, the output buffer and the
+wire to the pin (507 ps and 462 ps at 889 ps). The m_axis output registers must therefore sit at the
 east edge and on the mean of the clock tree. Timing is signed off at SS
 (0.63 V, 100 C) for setup and at FF for hold, with 5% derates on cells
 and nets, 10% on the SRAMs (whose Liberty has a typical view only), and
 parasitics extracted from the routed layout.
+
+The flow's constraints leave scan_en and test_mode free, so that repair
+sees the scan paths. scan_en is timed there over two cycles for setup,
+with hold at the launch edge. It only changes while the chains shift at
+10 ns, and functional operation holds it low, so sign-off times its paths
+in mode shift (7 ns after the 3 ns budget) and mode func not at all. Two
+cycles of 833 ps are stricter than mode shift. At one cycle its 631 scan
+enables would have read -41 ps on release 1.1's layout, and repair would
+have spent SLVT on paths that no mode needs fast.
+
+Before the tree stage's repair, every RVT cell whose setup slack is under
+20 ps is swapped to its LVT twin (``flow/lib/vt_lift.tcl``). Synthesis
+leaves RVT wherever its own delay model saw slack, and on release 1.1's
+layout at 833 ps a third of the cells on the worst paths were RVT.
+Repair then brings in SLVT where a path still needs it, within 28% of the
+cells.
 
 RTL freeze
 ----------
