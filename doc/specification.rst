@@ -566,8 +566,11 @@ Window floor             The latest register of ``flop`` or ``write`` less the
 SRAM pins                Delay stages at the head of the SRAM branch while
                          the latest SRAM pin is before the floor, then in
                          front of each macro's buffer while its own pin is
-                         (at most 3); every SRAM pin within 18 ps after the
+                         (at most 3); every SRAM pin within 20 ps after the
                          floor at SS
+Early leaves             A delay stage in front of each leaf buffer with a
+                         register before the floor, unless its latest
+                         register would then pass the latest of all
 Skew                     At most 72 ps at SS and FF over all three groups at
                          the tree stage; at most 80 ps on the routed database
 Write lead               The write registers' earliest early arrival at FF at

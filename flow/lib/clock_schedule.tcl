@@ -26,7 +26,8 @@ proc schedule_setting {name default} {
 # skew        the specification's limit over every register and SRAM clock pin, at SS and FF
 # skew_aim    the bound the schedule is built to at the tree stage, on estimated parasitics
 # sram_span   how far after the window's floor (the latest register less skew_aim) the
-#             latest SRAM pin may come at SS: one delay step and a little
+#             latest SRAM pin may come at SS: one delay step and half a step, since a pin
+#             just under the floor takes a whole step (18 ps cut one pin by 1.1 ps at 833 ps)
 # write_lead  the least lead of the write registers' earliest early arrival at FF over the
 #             latest SRAM pin's; it may be negative, and every ps below the hold budget
 #             (doc/specification.rst, Clock) costs hold buffers at the SRAM inputs
@@ -36,7 +37,7 @@ proc schedule_targets {} {
   return [dict create \
     skew [schedule_setting SKEW 80.0] \
     skew_aim [schedule_setting SKEW_AIM 72.0] \
-    sram_span [schedule_setting SRAM_SPAN 18.0] \
+    sram_span [schedule_setting SRAM_SPAN 20.0] \
     write_lead [schedule_setting WRITE_LEAD -12.0] \
     step [schedule_setting STEP 13.0] \
     write_steps_max [schedule_setting WRITE_STEPS_MAX 4]]

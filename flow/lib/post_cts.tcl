@@ -122,7 +122,7 @@ proc move_out_of_channels {} {
   set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_(root|trunk_|delay_)|write_clock_delay_)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_(root|trunk_|delay_)|write_clock_delay_|early_leaf_delay_)} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     foreach channel $channels {
       lassign $channel left bottom right top
@@ -330,6 +330,44 @@ foreach entry $::sram_clock_pins {
   }
 }
 puts "post_cts: $trimmed delay buffers in front of single SRAM buffers"
+
+# Early leaves later: a delay buffer in front of each leaf buffer with a register before the
+# window's floor, unless its latest register would then pass the latest of all
+# On the 833 ps placement the tree put a few free-branch leaves at 246.6 ps at SS, 5 ps before
+# the floor, which broke the skew aim by itself.
+proc leaf_latest {leaf} {
+  set latest -1e9
+  foreach term [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$term isInputSignal] || [[$term getMTerm] getSigType] ne "CLOCK"} continue
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    set latest [expr {max($latest, [lindex [schedule_arrivals [list $pin] max] 0])}]
+  }
+  return $latest
+}
+set early_leaves 0
+for {set round 0} {$round < 2} {incr round} {
+  set floor [schedule_floor $measured $targets]
+  set latest [expr {$floor + [dict get $targets skew_aim]}]
+  set leaves [dict create]
+  set pins [dict get $groups flop]
+  foreach pin $pins late [schedule_arrivals $pins max] {
+    if {$late >= $floor} continue
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm
+    set driver [[[[$block findInst $inst_name] findITerm $mterm] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    dict set leaves [[$driver getInst] getName] [$driver getInst]
+  }
+  set added 0
+  dict for {name leaf} $leaves {
+    if {[leaf_latest $leaf] + [dict get $targets step] > $latest} continue
+    schedule_delay_in_front early_leaf_delay_$early_leaves $leaf
+    incr early_leaves
+    incr added
+  }
+  if {$added == 0} break
+  set measured [schedule_step]
+}
+puts "post_cts: $early_leaves delay buffers in front of early leaves"
 move_out_of_channels
 estimate_parasitics -placement
 set measured [schedule_measure $groups]
