@@ -316,17 +316,23 @@ while {[lindex [dict get $measured sram max] 2] < [schedule_floor $measured $tar
   set measured [schedule_step]
 }
 puts "post_cts: $sram_delays delay buffers at the head of the SRAM branch"
+# A second pass catches a pin that the others' delay buffers and moves put back under the floor
+# (247.5 ps against 251.8 ps on the 833 ps placement).
 set trimmed 0
-foreach entry $::sram_clock_pins {
-  lassign $entry inst_name pin_name
-  set pin "$inst_name/$pin_name"
-  set buffer [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
-  set buffer [$buffer getInst]
-  for {set step 0} {$step < 3} {incr step} {
-    if {[schedule_arrivals [list $pin] max] >= [schedule_floor $measured $targets]} break
-    schedule_delay_in_front sram_clock_delay_[$buffer getName]_$step $buffer
-    incr trimmed
-    set measured [schedule_step]
+set steps [dict create]
+for {set pass 0} {$pass < 2} {incr pass} {
+  foreach entry $::sram_clock_pins {
+    lassign $entry inst_name pin_name
+    set pin "$inst_name/$pin_name"
+    set buffer [[[[$block findInst $inst_name] findITerm $pin_name] getNet] getFirstOutput]
+    set buffer [$buffer getInst]
+    while {![dict exists $steps $pin] || [dict get $steps $pin] < 3} {
+      if {[schedule_arrivals [list $pin] max] >= [schedule_floor $measured $targets]} break
+      dict incr steps $pin
+      schedule_delay_in_front sram_clock_delay_[$buffer getName]_[expr {[dict get $steps $pin] - 1}] $buffer
+      incr trimmed
+      set measured [schedule_step]
+    }
   }
 }
 puts "post_cts: $trimmed delay buffers in front of single SRAM buffers"
