@@ -14,6 +14,8 @@
 # buffer's input at SS, over the library's 320 ps. The hold ECO checks slew before that
 # route; this stage checks it after.
 #
+# Cells of paths still short of setup then move one flavour faster (below).
+#
 # Fails if a pin is still over the limit after two rounds, if hold at the fast corner falls
 # below SLEW_ECO_HOLD_FLOOR (ps) on any endpoint or setup at the slow corner below zero, or
 # if any cell but the swapped drivers changed.
@@ -186,6 +188,60 @@ say [format "outputs: %d buffers slowed; worst output hold at %s %.2f ps before,
 if {$output_worst_after < $output_worst_before} {
   utl::error FLW 983 "slew_eco: output hold fell to $output_worst_after ps"
 }
+
+# Speed up the cells of paths still short of setup
+# The eco stage's repair re-estimates the wires of the nets that it touches, so on the first
+# 833 ps layout it judged the m_axis_tready paths met at +0.7 ps while the extracted wires read
+# -4.9 ps. Here every cell of a path under SLEW_ECO_SETUP_MARGIN (ps) at the slow corner moves
+# one flavour faster (RVT to LVT, LVT to SLVT) on the extracted parasitics, for up to three
+# rounds. Registers, hold buffers, clock cells and the output buffers slowed above are left.
+set setup_margin [expr {[info exists ::env(SLEW_ECO_SETUP_MARGIN)] ? $::env(SLEW_ECO_SETUP_MARGIN) : 3.0}]
+set setup_before [worst_slack $slow_corner max]
+set lifted 0
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  set this_round [dict create]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set name [$inst getName]
+      set old [[$inst getMaster] getName]
+      if {[dict exists $this_round $name] || $name in $swapped || [[$inst getMaster] isSequential]} continue
+      if {[regexp {(^|/)hold} $name] || [string match ICG* $old] || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
+      if {[string match *_ASAP7_75t_R $old]} {
+        set new [regsub {_R$} $old {_L}]
+      } elseif {[string match *_ASAP7_75t_L $old]} {
+        set new [regsub {_L$} $old {_SL}]
+      } else {
+        continue
+      }
+      set target [$db findMaster $new]
+      if {$target eq "NULL"} continue
+      dict set this_round $name [list $inst $target $old $new]
+    }
+  }
+  if {[dict size $this_round] == 0} break
+  dict for {name entry} $this_round {
+    lassign $entry inst target old new
+    if {![$inst swapMaster $target]} {
+      utl::error FLW 984 "slew_eco: swapMaster refused $name to $new"
+    }
+    if {![dict exists $swaps $name]} {
+      lappend lifted_names $name
+    }
+    dict set swaps $name $new
+  }
+  incr lifted [dict size $this_round]
+  say [format "setup round %d: %d cells on %d endpoints under %.1f ps moved one flavour faster, worst setup %.2f ps" \
+    $round [dict size $this_round] [llength $ends] $setup_margin [worst_slack $slow_corner max]]
+}
+if {[info exists lifted_names]} {
+  set swapped [concat $swapped [lsort -unique $lifted_names]]
+}
+say [format "setup: %d flavour moves, worst setup at %s %.2f ps before, %.2f ps after" $lifted $slow_corner \
+  $setup_before [worst_slack $slow_corner max]]
 
 # Check timing and that only the swapped drivers changed
 set setup_after [worst_slack $slow_corner max]
