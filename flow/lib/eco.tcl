@@ -80,6 +80,15 @@ set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP
 repair_timing -setup -sequence vt_swap -setup_margin $setup_margin -repair_tns 100 \
   -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_last_gasp -verbose
 
+# Move the cells of paths still under the margin one flavour faster
+# repair_timing re-estimates the wires of the nets that it touches, so on the first 833 ps
+# layout it judged the m_axis_tready paths met at +0.7 ps while the extracted wires read
+# -4.9 ps. These moves are judged on the extracted parasitics, read again first.
+read_spef_by_corner $spef
+source [file join [file dirname [info script]] flavour_moves.tcl]
+set moves [setup_flavour_moves [lindex $::env(CORNERS) 0] $setup_margin 3 {}]
+puts "eco: [dict size $moves] cells moved one flavour faster on the extracted wiring"
+
 # Check that only flavours changed
 set swapped 0
 set count 0

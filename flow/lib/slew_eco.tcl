@@ -197,51 +197,14 @@ if {$output_worst_after < $output_worst_before} {
 # rounds. Registers, hold buffers, clock cells and the output buffers slowed above are left.
 set setup_margin [expr {[info exists ::env(SLEW_ECO_SETUP_MARGIN)] ? $::env(SLEW_ECO_SETUP_MARGIN) : 3.0}]
 set setup_before [worst_slack $slow_corner max]
-set lifted 0
-for {set round 1} {$round <= 3} {incr round} {
-  set ends [find_timing_paths -path_delay max -scenes $slow_corner -group_path_count 1000 -endpoint_path_count 1 \
-    -slack_max $setup_margin]
-  set this_round [dict create]
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      if {[$pin is_top_level_port] || [sta::pin_direction $pin] ne "output"} continue
-      set inst [sta::sta_to_db_inst [$pin instance]]
-      set name [$inst getName]
-      set old [[$inst getMaster] getName]
-      if {[dict exists $this_round $name] || $name in $swapped || [[$inst getMaster] isSequential]} continue
-      if {[regexp {(^|/)hold} $name] || [string match ICG* $old] || [[[sta::sta_to_db_pin $pin] getNet] getSigType] eq "CLOCK"} continue
-      if {[string match *_ASAP7_75t_R $old]} {
-        set new [regsub {_R$} $old {_L}]
-      } elseif {[string match *_ASAP7_75t_L $old]} {
-        set new [regsub {_L$} $old {_SL}]
-      } else {
-        continue
-      }
-      set target [$db findMaster $new]
-      if {$target eq "NULL"} continue
-      dict set this_round $name [list $inst $target $old $new]
-    }
-  }
-  if {[dict size $this_round] == 0} break
-  dict for {name entry} $this_round {
-    lassign $entry inst target old new
-    if {![$inst swapMaster $target]} {
-      utl::error FLW 984 "slew_eco: swapMaster refused $name to $new"
-    }
-    if {![dict exists $swaps $name]} {
-      lappend lifted_names $name
-    }
-    dict set swaps $name $new
-  }
-  incr lifted [dict size $this_round]
-  say [format "setup round %d: %d cells on %d endpoints under %.1f ps moved one flavour faster, worst setup %.2f ps" \
-    $round [dict size $this_round] [llength $ends] $setup_margin [worst_slack $slow_corner max]]
+source [file join [file dirname [info script]] flavour_moves.tcl]
+set moves [setup_flavour_moves $slow_corner $setup_margin 3 $swapped]
+dict for {name new} $moves {
+  dict set swaps $name $new
+  lappend swapped $name
 }
-if {[info exists lifted_names]} {
-  set swapped [concat $swapped [lsort -unique $lifted_names]]
-}
-say [format "setup: %d flavour moves, worst setup at %s %.2f ps before, %.2f ps after" $lifted $slow_corner \
-  $setup_before [worst_slack $slow_corner max]]
+say [format "setup: %d cells moved one flavour faster, worst setup at %s %.2f ps before, %.2f ps after" \
+  [dict size $moves] $slow_corner $setup_before [worst_slack $slow_corner max]]
 
 # Check timing and that only the swapped drivers changed
 set setup_after [worst_slack $slow_corner max]
