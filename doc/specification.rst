@@ -630,7 +630,13 @@ Before the tree stage's repair, every RVT cell whose setup slack is under
 leaves RVT wherever its own delay model saw slack, and on release 1.1's
 layout at 833 ps a third of the cells on the worst paths were RVT.
 Repair then brings in SLVT where a path still needs it, within 28% of the
-cells.
+cells. On the routed database, the eco stage and the slew stage move every
+cell of a path under their setup margin (5 ps and 3 ps) one flavour faster
+on the extracted parasitics (``flow/lib/flavour_moves.tcl``). The flavours
+share their footprint, so no wire changes. Repair itself cannot do this
+last step, because it estimates the wires of the nets that it touches
+again from the placement, which read the m_axis_tready paths of the first
+833 ps layout 5.6 ps better than their extraction.
 
 RTL freeze
 ----------
