@@ -38,7 +38,8 @@ GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.tcl scan_order.tcl vt_lift.tcl \
   slew_violators.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
-ECO_INPUTS = $(addprefix $(FLOW_DIR)/lib/,eco.tcl hold_eco.tcl slew_violators.tcl flavour_moves.tcl)
+ECO_INPUTS = $(addprefix $(FLOW_DIR)/lib/,eco.tcl hold_eco.tcl slew_violators.tcl flavour_moves.tcl \
+  clock_eco.tcl)
 CLEAN_INPUTS = $(FLOW_DIR)/lib/route_clean.tcl
 SLEW_INPUTS = $(addprefix $(FLOW_DIR)/lib/,slew_eco.tcl slew_violators.tcl flavour_moves.tcl)
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl

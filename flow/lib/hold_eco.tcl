@@ -30,6 +30,8 @@
 #   HOLD_ECO_REPAIR_TIMING 0 leaves every endpoint to the delay cells (1)
 #   HOLD_ECO_REMEASURE_BUDGETS  0 reads 5_route.sdc and keeps its port budgets (1)
 #   HOLD_ECO_STOP_AFTER_PLACE  1 ends the stage after placement, writing nothing
+#   HOLD_ECO_LEAF_SPAN     half-perimeter (um) over which a clock leaf's loads are split into
+#                          groups with a buffer each (80; flow/lib/clock_eco.tcl)
 
 set stage_start [clock seconds]
 proc env_or {name default} {
@@ -213,6 +215,17 @@ say "cells before the ECO, fill removed: [dict size $before]"
 
 # Repair hold
 global_route -start_incremental
+
+# Split clock leaves whose loads lie far apart, before the repair sees their clocks
+# The new buffers are placed and routed with the repair's cells. The nets that they change
+# are estimated from the placement until the stage extracts them at its end.
+source [file join [file dirname [info script]] clock_eco.tcl]
+set leaf_buffers [clock_eco_split_leaves [env_or HOLD_ECO_LEAF_SPAN 80]]
+say "clock leaves: [llength $leaf_buffers] buffers added"
+if {[llength $leaf_buffers]} {
+  estimate_parasitics -placement
+  read_spef_by_corner $before_spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_port_min_delays [expr {$port_margin - $hold_margin}]
 say "port paths at the $fast_corner corner with their targets raised by [expr {$port_margin - $hold_margin}] ps:\
