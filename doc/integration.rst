@@ -3,9 +3,8 @@ Jute-RSG integration
 
 Jute-RSG is delivered to the modem's top level as one hard block,
 ``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for release
-1.1. It holds ten SRAMs and 80,562 placed standard cells, runs on the single
-clock ``clk`` at 1.125 GHz, and
-takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
+1.2. It holds ten SRAMs and 82,640 placed standard cells, runs on the single
+clock ``clk`` at 1.125 GHz or 1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
 This note gives what you need to place, feed, clock and time the block at
 the top level.
@@ -28,6 +27,7 @@ Timing, fast        ``jute_rsg_ff.lib`` (FF, 0.77 V, 0 C)            yes
 Netlist             ``jute_rsg.v``                                   no
 Parasitics          ``jute_rsg_ss.spef``, ``jute_rsg_ff.spef``       no
 Constraints         ``jute_rsg_func.sdc``, ``jute_rsg_shift.sdc``    yes
+1.2 GHz func        ``jute_rsg_1200_func.sdc``                       yes
 Register slicing    ``slice_registers.tcl``,                         no
                     ``jute_rsg_slice_sites.txt``
 Slice displacement  ``jute_rsg_slice_displacement.rpt``              yes
@@ -61,6 +61,26 @@ check fails:
 ``make views-bad`` runs these checks on broken inputs (a moved pin, a wider
 block, an eased setup arc, a shortened chain list and missing files), each
 of which must fail.
+
+Speed grades
+~~~~~~~~~~~~
+
+One layout serves two speed grades, signed off by ``signoff/jute_rsg.toml``
+at 1.125 GHz (889 ps) and by ``signoff/jute_rsg_1200.toml`` at 1.2 GHz
+(833 ps). The layout, abstract, netlist, parasitics, both Liberty views,
+the shift constraints and the scan chain list are the same for both. Only
+the functional constraints differ:
+
+============  ==========================  ===============================
+Grade         Functional constraints      Port budgets outside the block
+============  ==========================  ===============================
+1.125 GHz     ``jute_rsg_func.sdc``       355 ps west, 400 ps east
+1.2 GHz       ``jute_rsg_1200_func.sdc``  355 ps west, 400 ps east
+============  ==========================  ===============================
+
+At 1.2 GHz the budgets are unchanged, so the block keeps 56 ps less of
+each period inside it. A west input then leaves 451 ps and an east output
+406 ps to the block.
 
 Both parasitics files are the same extraction, because the kit has one set
 of extraction rules. The SRAM has a typical timing view only, so its
@@ -119,8 +139,8 @@ for inputs and outputs of an edge.
 ======================  ===========================  ===========================
 Ports                   Setup budget outside         Hold (minimum port delay)
 ======================  ===========================  ===========================
-West (func)             355 ps of 889 ps             0 ps
-East (func)             400 ps of 889 ps             0 ps
+West (func)             355 ps of 889 or 833 ps      0 ps
+East (func)             400 ps of 889 or 833 ps      0 ps
 Scan ports (shift)      3.0 ns of 10 ns              0 ps
 ======================  ===========================  ===========================
 
@@ -174,8 +194,11 @@ the same points as its sources (``signoff/jute_rsg.toml``, table power).
 
 The static IR-drop limit of 2.5% per rail (17.5 mV at 0.7 V) is shared
 between the block and the top level, since their drops add. The block's
-drop is measured at the workload's power, with each of the ten SRAMs taken
-at 3 mW, the specification's assumption. What the
+drop is measured at each grade's own workload power, with each SRAM's
+power from its Liberty view (about 3.2 mW at 1.125 GHz and 3.4 mW at
+1.2 GHz, which covers the specification's 3 mW). Releases 1.0 and 1.1 added
+3 mW per SRAM on top of the Liberty figure, so their power and IR figures
+counted the SRAMs twice. What the
 block leaves to the top level's grid is in the Figures table. If your
 grid drops more than that, feed the block at a finer pitch.
 
@@ -199,8 +222,11 @@ operation both must be held low. The kit's scan flop has only an
 inverted output, so a chain inverts its data once for every flop in it.
 ``jute_rsg_scan_chains.txt`` lists each chain's flops in shift order and
 states for each chain whether ``scan_out`` is inverted (Figures). Since
-release 1.1 each chain is ordered by clock arrival after the clock tree,
-so its flops and ports are those of release 1.0 but their order is not. Every
+release 1.1 each chain is ordered by clock arrival after the clock tree.
+Release 1.2 rebuilt the placement and the tree, so its chain list differs
+from release 1.1's: the 16 chains, their ports and their lengths are the
+same, but the order of the flops in each chain is new. Read the list of
+the release that you integrate. Every
 chain ends on a flop with a synchronous reset, so ``scan_out`` is known
 after a functional reset.
 
@@ -208,8 +234,8 @@ Figures
 -------
 
 The figures come from the check reports of ``make views`` and from the
-sign-off of release 1.1's release run, run 020. Release 1.0's figures are
-in the README's Targets table.
+sign-off of run 026, whose layout serves both speed grades. Release 1.1's
+figures (run 020) are in the README's Targets table.
 
 .. list-table::
    :header-rows: 1
@@ -217,43 +243,49 @@ in the README's Targets table.
 
    * - Figure
      - Limit
-     - Run 020
+     - Run 026
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 200.5, 240.1 and 276.6 ps
+     - 184.2, 243.8 and 290.6 ps
    * - Clock arrival at FF: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 148.8, 168.8 and 206.5 ps
+     - 138.3, 171.0 and 203.8 ps
    * - Derate share that the input arcs leave out, SS and FF
      - none
-     - up to 31.4 and 19.6 ps
+     - up to 29.8 and 18.3 ps
    * - Output tables above the flat minimum delay, SS and FF
      - none
-     - up to 26.6 and 13.6 ps
+     - up to 26.9 and 14.3 ps
    * - Liberty arcs against flat timing, worst difference, SS and FF
      - 1 ps or 1%
-     - 1.23 ps and 0.83 ps, over 566 arcs each
+     - 1.30 ps and 0.91 ps, over 566 arcs each
    * - Hold margin at the functional inputs, SS and FF
      - 0 ps
-     - 72.0 ps (``m_axis_tready``) and 22.0 ps (``s_axis_tvalid``)
+     - 70.8 ps (``m_axis_tready``) and 20.7 ps (``s_axis_tdata``)
    * - Hold margin at the functional outputs, SS and FF
      - 0 ps
-     - 88.4 and 43.9 ps (``m_axis_tdata``)
+     - 88.2 and 42.5 ps (``m_axis_tdata``)
    * - Hold margin at the scan ports in mode func, inputs and outputs, FF
      - 0 ps
-     - 23.6 and 49.7 ps
+     - 18.7 and 46.1 ps
    * - Hold slack inside the block, FF
      - 0 ps; 6 ps aim
-     - +7.9 ps (an SRAM data input)
-   * - Static IR drop, VDD and VSS
+     - +7.9 ps
+   * - Setup slack at SS, 1.125 GHz and 1.2 GHz
+     - 0 ps
+     - +61.6 ps and +5.6 ps
+   * - Static IR drop, VDD and VSS, 1.125 GHz
      - 2.5% (17.5 mV)
-     - 2.04% (14.3 mV) and 1.41% (9.9 mV)
-   * - IR drop left to the top level, VDD and VSS
+     - 1.51% (10.6 mV) and 1.49% (10.4 mV)
+   * - Static IR drop, VDD and VSS, 1.2 GHz
+     - 2.5% (17.5 mV)
+     - 1.61% (11.3 mV) and 1.59% (11.1 mV)
+   * - IR drop left to the top level, VDD and VSS, 1.2 GHz
      - share of 2.5%
-     - 0.46% and 1.09%
-   * - Power at TT, workload run
+     - 0.89% and 0.91%
+   * - Power at TT, workload run, 1.125 GHz and 1.2 GHz
      - none
-     - 92.2 mW
+     - 62.6 mW and 66.7 mW
    * - Scan chains: flops and output
      - 16 chains
      - 0 to 7: 564, not inverted; 8 to 15: 563, inverted
@@ -274,5 +306,9 @@ Known gaps
   ``test_mode`` are held low and have no arcs. Mode shift is timed flat
   with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
 - The SRAM has a typical view only, so its timing and power are
-  estimates, and sign-off puts a 10% derate on it. The worst hold
-  endpoint inside the block, +7.9 ps at FF, is an SRAM data input.
+  estimates, and sign-off puts a 10% derate on it.
+- Run 026's hold margins at the ports at FF are below release 1.1's
+  (inputs 18.7 ps against 22.0 ps, outputs 42.5 ps in the Liberty check and
+  54.8 ps in sign-off against 43.9 ps and 56.3 ps), and its clock skew at
+  SS over the registers and SRAM clock pins is 103.6 ps against the
+  specification's 80 ps. Allow for both when you balance your tree.

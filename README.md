@@ -5,11 +5,12 @@ For each pilot request it builds a pi/2-BPSK sequence of 6 to 1,620
 samples (low-PAPR table or Gold sequence), runs a mixed-radix DFT of that
 length between two SRAM buffers, applies a per-bin real gain and streams
 the bins on a 128-bit AXI4-Stream. It is hardened as one flat ASAP7 block,
-`jute_rsg`, at 1.125 GHz with ten 256x64 SRAMs.
+`jute_rsg`, with ten 256x64 SRAMs, and signed off on one layout at two
+speed grades: 1.125 GHz and 1.2 GHz.
 
-![Routed layout of release 1.1, run 020](runs/020_final.png)
+![Routed layout of run 026](runs/026_final.png)
 
-The routed design of release 1.1 (run 020): the twiddle stores and buffer A
+The routed design of run 026, closed at 1.2 GHz: the twiddle stores and buffer A
 along the north edge, buffer B along the south edge, both in facing pairs
 with the channels between them kept free of logic, the engine with its
 sliced lane and butterfly registers in the centre band, the s_axis pins on
@@ -27,40 +28,216 @@ RTL freeze section and run 008).
 
 ## Targets and results
 
-The block is **signed off and released as 1.1**. The release run, run 020,
-ended SIGNOFF PASS with `--release` in both modes: 30 checks passed,
-nothing was open, and frozen, antenna, levels and faults were not
-applicable. `signoff/pending` is empty. The project's own checks passed on
-the same database (`make own-checks`). Release 1.1 changes no RTL and keeps
-the outline of 1.0; the Release 1.1 section says what changed. Runs are
-described in `runs/`.
+**Run 026 signs the block off at both speed grades** on one layout:
+`signoff run --release` ended SIGNOFF PASS for `jute_rsg` at 1.125 GHz and
+for `jute_rsg_1200` at 1.2 GHz, in modes func and shift, with 30 checks
+passed in each and frozen, antenna, levels and faults not applicable.
+`signoff/pending` is empty. It meets setup at 1.2 GHz with no RTL change.
+It misses three targets of its plan, all measured by the project's own
+scripts: the clock skew at SS with the SRAM clock pins (103.6 ps against
+80 ps), the clock schedule check, which applies the same skew rule, and
+hold at the ports at or above release 1.1's (inputs 18.7 ps against
+22.0 ps, outputs 54.8 ps against 56.3 ps). So **release 1.1 stays the
+current release**, and run 026 is release 1.2's signed-off candidate: the
+Release 1.2 section says what it changed, what it met and what it missed.
+Runs are described in `runs/`.
 
-| Target | Limit | Release 1.1, run 020 | Release 1.0, run 016 |
+| Target | Limit | Run 026 at 1.2 GHz | Run 026 at 1.125 GHz | Release 1.1, run 020 (1.125 GHz) |
+|---|---|---|---|---|
+| Sign-off with `--release`, func and shift | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
+| Setup at SS, mode func | 0 ps | +5.6 ps (butterfly, stage1_right_read to stage2_x2) | +61.6 ps | +4.5 ps |
+| Setup at SS, mode shift (10 ns) | 0 ps | +6.16 ns | +6.16 ns | +6.48 ns |
+| Hold at FF inside the block, both modes | +6 ps | +7.9 ps | +7.9 ps | +7.9 ps |
+| Hold at FF at the ports | at or above 1.1's | **missed**: inputs +18.7 ps (`scan_in[11]`; functional inputs +20.7 ps, `s_axis_tdata[31]`), outputs +54.8 ps | the same | inputs +22.0 ps, outputs +56.3 ps |
+| Clock insertion / skew at SS, own script (SRAM pins included) | 350 / 80 ps | **skew missed**: 317.1 / 103.6 ps (SRAM pins 213.5 to 228.7 ps, write registers up to 317.1 ps) | the same | 302.4 / 71.5 ps |
+| Clock insertion / skew at FF, own script | 350 / 80 ps | 218.9 / 64.8 ps | the same | 221.7 / 53.3 ps |
+| Clock schedule, own check (`make clock-schedule`) | the specification's rules | **fails** on the skew rule at SS | the same | passes |
+| Clock-pin slew at TT, own script | 60 ps | 52.1 ps, 0 of 9,033 pins over | the same | 44.8 ps |
+| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 255 / 68.5 / 35.0 ps; port skew 40.2 ps (limit 41.65) | the same; port skew limit 44.45 ps | 252 / 50.2 / 41.3 ps |
+| Static IR drop per rail, at the grade's workload power | 2.5% (17.5 mV) | VDD 1.61%, VSS 1.59% | VDD 1.51%, VSS 1.49% | VDD 2.04%, VSS 1.41% (SRAMs counted twice) |
+| Power at TT, workload run | none | 66.70 mW | 62.59 mW | 92.24 mW as recorded; 62.24 mW like for like |
+| Standard-cell power (total less the ten SRAMs) | 1.125 GHz: 32.0 mW | 32.88 mW | 30.82 mW | 30.47 mW |
+| Placed standard cells | at most 85,000 | 82,640, 11,005 um2 | the same | 80,562, 10,836 um2 |
+| Flavour shares of the cells | SLVT at most 28% | LVT 46.5%, RVT 52.3%, SLVT 1.21% | the same | SLVT 1.88% |
+| Hold buffers, all three repairs | at most 2,800 | 2,532 (2,189 tree stage, 210 global route, 133 ECO) | the same | 2,489 |
+| Sliced registers | within 2 um of their sites | all 2,586 at their sites | the same | all at their sites |
+| Scan shift through 16 chains; four-state check | pass | pass; pass | the same | pass; pass |
+| Throughput, M = 1,620 | 8,000 cycles | 6,139 cycles | 6,139 cycles | 6,139 cycles |
+| Coverage; mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% lines, 99.4% branches; 30 of 30, 19 of 20 | the same | the same |
+| DRC, routing, LVS | clean | clean | clean | clean |
+| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.5% of the core used | the same | 33,162.6 um2 |
+
+Every run 026 figure is from its release sign-off and its own checks at
+commit 6e0c7fa, except the port hold at the inputs, which is the Liberty check
+of `make views` in sign-off timing. The power of release 1.1 is restated
+like for like in the Release 1.2 section.
+
+## Release 1.2
+
+Run 026 closes release 1.1's design at 1.2 GHz (833 ps) and signs the one
+layout off at two speed grades: `jute_rsg` at 1.125 GHz (889 ps) against
+the specification's limits, and `jute_rsg_1200` at 1.2 GHz, whose locked
+limits differ only in the period (`signoff/jute_rsg_1200.toml`, with its
+func constraints `constraints/jute_rsg_1200_func.sdc` and the workload at
+0.833 ns). The RTL, the outline, the pins and their order, the SRAMs and
+their places, the power grid, the 16 chains with their ports and lengths,
+the clock schedule's rules and scan shift at 100 MHz are release 1.1's.
+Placement, the clock tree, the chain order, routing, the ECO stages and the
+views are new. Run 026 (`runs/026_release_run.rst`) ran in one clean clone
+with build/ linked to an empty folder and 8 threads for the flow. Its last
+steps were the sign-off of both grades with `--record` at commit ec36edf,
+which adds the views, and `make release NUM_CORES=8 SIGNOFF_CORES=7
+SIGNOFF_JOBS=2` at commit 6e0c7fa, which adds the recorded
+`runs/signoff.csv`, with no flow stage rerun between them. Both grades ended **SIGNOFF PASS with
+`--release`**, 30 checks passed each (`lock` 3 of 3, `rebuilt` 7 of 7,
+`record` 16 of 16). Three of the plan's targets are missed (below), so
+release 1.1 stays the current release and run 026 is release 1.2's
+candidate.
+
+### How 1.2 GHz was closed
+
+Run 024 (`runs/024_period_833_classes.rst`) timed release 1.1's layout at
+833 ps: 1,212 endpoints missed by up to 51.5 ps, most in the butterfly
+(422) and the multiplier lanes (360), with a third to a half of the cells
+on the worst paths still RVT. The fixes, all in one run:
+
+- The flow's constraints and synthesis use 833 ps, and every
+  period-dependent check is looser at 889 ps.
+- **RVT to LVT on the critical cones** before the tree stage's repair
+  (`flow/lib/vt_lift.tcl`): 10,127 cells with less than 20 ps of setup
+  slack took their LVT twins, which took the tree stage from -209.6 ps to
+  -99.8 ps with no SLVT spent. Repair on every failing endpoint then met
+  setup there within 0.5 ps, and global route within 0.8 ps.
+- **scan_en is quasi-static in the flow**: two cycles for setup with hold at
+  the launch edge, with the reason and the proof in
+  `constraints/jute_rsg_flow.sdc` and the specification. Sign-off times
+  scan_en in mode shift at 10 ns only; at one cycle of 833 ps its 631 scan
+  enables would have read -41 ps.
+- **Flavour moves on the extracted wiring** (`flow/lib/flavour_moves.tcl`)
+  in the eco stage and the slew stage. The eco stage's repair judged the
+  m_axis_tready paths met on wires that it estimated again, while the
+  extraction read -4.9 ps; 21 moves took them to +5.7 ps.
+- **Clock leaves split in the hold ECO** (`flow/lib/clock_eco.tcl`): a leaf
+  of the write registers stood 40 um from its loads after the tree stage
+  moved it out of an SRAM channel, at 120 ps of clock-pin slew at TT.
+- **Clock schedule at the tree stage**: a delay stage for leaves before the
+  window's floor, a second pass over the SRAM pins, and a span of 20 ps
+  after the floor for the latest SRAM pin (18 ps before).
+- SLVT stayed at 1.21% of the cells; sizing and placement were the stock
+  repair's. No useful skew was used, since the routed skew left no room.
+- The slew stage leaves a pin between its 300 ps aim and the library's
+  320 ps when its driver is already SLVT (10 pins in run 026).
+
+One attempt reached 1.2 GHz, so `signoff/pending` has no row for
+`jute_rsg_1200`.
+
+### Power of both grades, SRAMs corrected
+
+Sign-off adds the limits file's `macro_mw` to each macro's own Liberty
+power, and the kit's SRAM Liberty already charges about 3.2 mW per macro at
+1.125 GHz. Releases 1.0 and 1.1 therefore counted each SRAM twice: 61.77 mW
+for the ten SRAMs in release 1.1, of which 30 mW were the locked 3 mW per
+SRAM. The corrected limits add nothing, and the Liberty figure covers the
+specification's 3 mW. Release 1.1's power, like for like, is 62.24 mW, of
+which 30.47 mW are the standard cells.
+
+| Power at TT, workload run (sign-off) | Run 026 at 1.2 GHz | Run 026 at 1.125 GHz | Release 1.1, like for like |
 |---|---|---|---|
-| Setup at SS, mode func | 0 ps; 1.1: no worse than 1.0 | +4.5 ps (a butterfly path, stage2_diff0 to stage3_subtract_sum) | +3.5 ps (m_axis_tready to the m_axis data registers) |
-| Hold at FF inside the block, both modes | 0 ps; 1.1: +6 ps | +7.9 ps | +1.0 ps (an SRAM data input) |
-| Hold at FF at the ports | 1.1: 1.0's figures | inputs +22.0 ps (Liberty check of `make views`, sign-off timing), outputs +56.3 ps (sign-off) | inputs +19.7 ps, outputs +53.6 ps |
-| Setup at SS, mode shift (10 ns) | 0 ps | +6.48 ns | +6.47 ns |
-| Clock insertion / skew, SS, own script (SRAM pins included) | 350 / 80 ps | 302.4 / 71.5 ps (SRAM pins 231.0 to 236.4 ps) | 317.8 / 72.8 ps |
-| Clock insertion / skew, FF | 350 / 80 ps | 221.7 / 53.3 ps | 235.0 / 70.8 ps |
-| Clock-pin slew at TT, own script | 60 ps | 44.8 ps, 0 of 9,033 pins over | 47.7 ps |
-| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 252 / 50.2 / 41.3 ps | 249 / 54.4 / 39.7 ps |
-| Clock schedule, own check (`make clock-schedule`) | the specification's rules | passes: skew 71.5 ps at SS over all groups; write registers' earliest 1.6 ps before the latest SRAM pin at FF (rule: 12 ps) | (no schedule) |
-| Hold buffers, all three repairs | 1.1: half of 1.0's 7,003 | 2,489 (2,092 tree stage, 205 global route, 192 ECO), 35.5% | 7,003 (6,640 tree stage, 347 global route, 16 ECO) |
-| Static IR drop per rail | 2.5% (17.5 mV); aim 2.25% | VDD 2.04% (14.3 mV), VSS 1.41% (9.9 mV) | VDD 2.21% (15.4 mV), VSS 1.57% (11.0 mV) |
-| Power at TT, workload run | 1.1: under 92.5 mW | 92.24 mW: 0.25 mW less (combinational -0.47 mW with the hold buffers removed, clock +0.21 mW for the SRAM branch and the schedule's delay buffers) | 92.5 mW |
-| DRC, routing, LVS (traced) | clean | clean | clean |
-| Max slew, capacitance | 320 ps, Liberty's | 296 ps worst at SS; capacitance within limits | 304 ps at SS; within limits |
-| RTL against final netlist (rtl check) | every register | passes: 9,378 of 9,397 registers' next states proved, the rest over 64 random runs of 20,000 cycles | passes, 18 of 28,461 points on random cycles |
-| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.0% of the core used | 33,162.6 um2, 56.0% |
-| Placed standard cells | about 50,000 (estimate); 1.1: at most 82,000 | 80,562, 10,836 um2 | 85,080, 11,159 um2 |
-| SLVT share | 28% of cells | 1.88% | 1.85% |
-| Sliced registers | within 2 um of their sites | all 2,586 at their sites | all 2,586 at their sites |
-| Scan shift through 16 chains | passes | passes | passes |
-| Four-state reset check | no unknown control output | passes | passes |
-| Throughput, M = 1,620 | 8,000 cycles | 6,139 cycles | 6,139 cycles |
-| Coverage | 90% lines and branches | 99.6% lines, 99.4% branches | 99.6% lines, 99.4% branches |
-| Mutants | 26 of 30, 14 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 |
+| Total | 66.70 mW | 62.59 mW | 62.24 mW |
+| SRAMs (ten, Liberty) | 33.82 mW | 31.77 mW | 31.77 mW |
+| Standard cells (total less SRAMs) | 32.88 mW | 30.82 mW | 30.47 mW |
+| of which clock | 8.32 mW | 7.80 mW | 7.82 mW |
+| of which sequential | 11.66 mW | 10.93 mW | 10.95 mW |
+| of which combinational | 12.90 mW | 12.09 mW | 11.69 mW |
+| Leakage (SRAMs included) | 1.39 mW | 1.39 mW | 1.38 mW |
+
+The 1.125 GHz grade meets its 32.0 mW (30.82 mW, 1.1% over release 1.1).
+The 1.2 GHz grade's workload runs at 0.833 ns (`[power] workload` of its
+configuration), and its IR drop is checked at that power.
+
+### Missed and open in release 1.2
+
+Missed targets, all measured on run 026's database by the project's own
+scripts:
+
+- **Clock skew at SS with the SRAM pins: 103.6 ps against 80 ps**
+  (`make clock-ss`). At FF it is 64.8 ps. The tree stage built the
+  schedule to 68.3 ps on estimated wires, but routed and extracted, the
+  SRAM branch came 27 to 42 ps earlier (213.5 to 228.7 ps at SS), and the
+  leaf split of the hold ECO put the write registers of bank B2 and B3 at
+  up to 317.1 ps, one buffer later. The clock schedule check on the routed
+  database (`make clock-schedule`) fails on the same skew rule. Sign-off's
+  own clocks check, which has no such bar, passes.
+- **Port hold at FF below release 1.1's**: inputs +18.7 ps at `scan_in[11]`
+  in mode func and +20.7 ps at the functional inputs (`s_axis_tdata[31]`),
+  against +22.0 ps; outputs +54.8 ps at `m_axis_tdata[61]`, against
+  +56.3 ps. The m_axis registers' clocks sit 34 ps before the mean at SS,
+  which the 833 ps closure of the m_axis_tready paths favoured, and the
+  hold ECO aims at 11 ps at the ports in the flow's timing. Both are still
+  positive.
+- **Scan link length.** The order now moves flops off links over 40 um
+  (64 moved), but the longest link is 199.9 um: it ends at a chain's end
+  flop, which the order keeps, and no flop of that chain lies nearer. The
+  tree stage's slew guard buffered the end links whose slew passed the
+  limit (one, into `u_shaper/m_axis_tdata[1]`).
+
+Closed in release 1.2, beside the closure above:
+
+- The tree stage's slew guard, the hold ECO's and the slew stage's find
+  pins with bracketed instance names (`flow/lib/slew_violators.tcl`); a
+  violation line that does not parse or a pin that is not found stops the
+  stage. `make slew-guard-bad` (in CI) shows the lookup find 72,563
+  bracketed pins on a placed database, 71,843 of which the release 1.1
+  lookup missed, and the guard stop on both broken inputs.
+- The run excerpts and the hold-buffer census print paths relative to the
+  repository, and each bad-input test has a case that fails on an absolute
+  path (`make excerpts-bad`, 7 cases; `make hold-buffers-bad`, 3).
+- Rule 2 of `doc/interface.rst` gives the bound of seven outstanding
+  requests, with the M = 6 case (design review IF-1). The RTL is unchanged.
+  The testbench is locked, so no bench run checks this bound: it is open.
+- The design review's SG-1 to SG-5, each with its test or run
+  (`doc/design_review.rst`).
+- CI passes again with the corrected lock (run 025).
+
+Open, carried from release 1.1: the low-PAPR ROM placeholder, the cell
+count against the early estimate (82,640 now), the surviving control
+mutant, the word counter's unused outputs, and the `duplicates` rows listed
+there. `duplicates` finds two new pairs in release 1.2's changes: the
+absolute-path cases of the two bad-input tests (the same shape), and the
+`fail` and `env_or` procedures that `scripts/setup_classes.tcl` shares with
+`scripts/hold_buffers.tcl` (marked boilerplate). Both are left as they are.
+
+No `tool:` rows: the locked limits were not found to misstate the
+requirements, and `signoff/pending` is empty.
+
+### Views and checksums of run 026
+
+The views under `release/` are run 026's; sign-off compares them for both
+grades (`rebuilt`, 7 of 7 each). Only the functional constraints differ
+between the grades: `release/jute_rsg_func.sdc` at 889 ps and
+`release/jute_rsg_1200_func.sdc` at 833 ps. The chain list is new: the 16
+chains, their ports and lengths are release 1.1's, but the order of the
+flops is not. The abstract and the slice report are unchanged.
+
+| View | File in `build/views/` | SHA-256 (run 026) |
+|---|---|---|
+| Layout (dates set to zero) | `jute_rsg.gds` | `6a21d58223ec0efefff9ca9610ebfc8f271279a265a4263830fbe47bd19242bc` |
+| Netlist | `jute_rsg.v` | `f0e21ba34c68167a131a80448a03de85e723b5f237bbf43de38d5003d68ae966` |
+| Parasitics, SS and FF (one extraction) | `jute_rsg_ss.spef`, `jute_rsg_ff.spef` | `c23f43e022950988c005400c2264147059d455aab3d28b9892d05697b14f805b` |
+
+### Rebuilding releases 1.1 and 1.0
+
+Releases 1.1 (a04905d) and 1.0 (4a4e286) predate today's lock, which holds
+the 1.2 GHz grade's limits and the corrected SRAM power. Rebuild them in a
+clean clone with build/ linked to an empty folder and **no lock folder
+beside the clone** (`../shared/lock`), so that `lock` is not applicable:
+
+    git checkout a04905d
+    make release NUM_CORES=8 SIGNOFF_CORES=8
+
+Their lock was compared when they were released (runs 020 and 016). Beside
+today's lock their `lock` check fails, because they hold no copy of the new
+files.
 
 ## Release 1.1
 
@@ -249,13 +426,17 @@ checkout. Both sign-offs ended SIGNOFF PASS with `--release` in both modes
 figures stand in the right-hand column of the Targets table.
 
 Release 1.0 stays buildable. In a clean clone, with build/ linked to an
-empty folder:
+empty folder and no lock folder beside the clone (`../shared/lock`):
 
     git checkout 4a4e286
     make release NUM_CORES=8 SIGNOFF_CORES=8
 
 rebuilds it, signs it off against its own `runs/signoff.csv` and prints the
-checksums of its large views, which were:
+checksums of its large views. Its lock was compared when it was released
+(run 016). Beside today's lock, which holds the 1.2 GHz grade's limits and
+the corrected SRAM power, its `lock` check fails, because release 1.0 has no
+copy of those files; with no lock beside it, `lock` is not applicable. The
+checksums were:
 
 | View | SHA-256 (release 1.0, run 016) |
 |---|---|
@@ -278,12 +459,12 @@ level to time the block flat at FF.
 | `make finish` | Everything to GDS: clock tree with the clock schedule and the scan order, global and detailed route, the routed-database ECOs, the slew stage, fill, final database |
 | `make own-checks` | The project's own checks on the final database (clock insertion, skew and pin slew, the clock schedule around the SRAMs with its test on a broken tree, Vt share, slicing, utilization, four-state, scan shift) |
 | `make hold-buffers HOLD_TITLE=` | The hold buffers of the final database by repair and endpoint class, with their clock arrivals at FF (`build/own/hold_buffers.txt`); `make hold-buffers-bad` runs the script on broken inputs |
-| `make signoff` | `make finish` and `make views`, then `signoff run` in every mode and corner, then `make own-checks`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | `make finish` and `make views`, then `signoff run` of both speed grades (`signoff/jute_rsg.toml` at 1.125 GHz, `signoff/jute_rsg_1200.toml` at 1.2 GHz) in every mode and corner, then `make own-checks`; `SIGNOFF_JOBS=2` runs the two grades side by side, and `SIGNOFF_FLAGS=--record` renews their rows of `runs/signoff.csv` |
 | `make release` | `make signoff SIGNOFF_FLAGS=--release` (the release bars: nothing may be open), then `make views-checksums` |
 | `make views` | Hand-off views from the final database and their checks (`doc/integration.rst`); `make views-checksums` prints the checksums of the large views, `make views-bad` runs the checks on broken inputs |
 | `make excerpts RUN= COMMIT=` | The report excerpts of a finished run for `runs/excerpts/`; `make excerpts-bad` runs the script on broken inputs |
 | `make final_picture` | A picture of the routed layout |
-| `make ci` | What CI runs: model, bench, mutants, coverage, global placement, early sign-off, floorplan check |
+| `make ci` | What CI runs: model, bench, mutants, coverage, global placement, early sign-off, floorplan check, the slew guard's test (`make slew-guard-bad`) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
