@@ -2,9 +2,12 @@ Jute-RSG integration
 ====================
 
 Jute-RSG is delivered to the modem's top level as one hard block,
-``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for release
-1.2. It holds ten SRAMs and 82,640 placed standard cells, runs on the single
-clock ``clk`` at 1.125 GHz or 1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9 feeds. Its ports
+``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for run 026,
+the signed-off candidate of release 1.2; release 1.1, the current release,
+has its own note at commit a04905d. The block holds ten SRAMs and 82,640
+placed standard cells, runs on the single clock ``clk`` at 1.125 GHz or
+1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9
+feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
 This note gives what you need to place, feed, clock and time the block at
 the top level.
