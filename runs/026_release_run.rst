@@ -187,8 +187,8 @@ it. The hold-buffer census (``make hold-buffers``,
 210 at global route and 133 in the ECO, with 1,339 at SRAM data inputs and
 713 on scan links.
 
-Not run: ``make views-bad``, ``make excerpts-bad`` and
-``make hold-buffers-bad`` on this database (the last two ran on release
-1.1's database when they were changed, 7 of 7 and 3 of 3); release 1.1 and
-1.0 were not rebuilt in a clone without the lock.
+After it, on the same database: ``make views-bad`` caught 9 of 9 broken
+inputs, ``make excerpts-bad`` 7 of 7 and ``make hold-buffers-bad`` passed
+its 3 cases. Not run: the rebuild of releases 1.1 and 1.0 in a clone
+without the lock.
 
