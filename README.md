@@ -202,10 +202,14 @@ Closed in release 1.2, beside the closure above:
 Open, carried from release 1.1: the low-PAPR ROM placeholder, the cell
 count against the early estimate (82,640 now), the surviving control
 mutant, the word counter's unused outputs, and the `duplicates` rows listed
-there. `duplicates` finds two new pairs in release 1.2's changes: the
+there. `duplicates` finds four new pairs in release 1.2's changes: the
+clock buffer insertion of `flow/lib/clock_eco.tcl` and the schedule's buffer
+procedure in `flow/lib/post_cts.tcl` (the same shape), the clock-sink loop
+that `flow/lib/clock_eco.tcl` shares with `flow/lib/clock_schedule.tcl`, the
 absolute-path cases of the two bad-input tests (the same shape), and the
 `fail` and `env_or` procedures that `scripts/setup_classes.tcl` shares with
-`scripts/hold_buffers.tcl` (marked boilerplate). Both are left as they are.
+`scripts/hold_buffers.tcl` (marked boilerplate). They are left as they are:
+the first two are inputs of flow stages that run 026 was built with.
 
 No `tool:` rows: the locked limits were not found to misstate the
 requirements, and `signoff/pending` is empty.
