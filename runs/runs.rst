@@ -32,6 +32,10 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 021   7ee47c7  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 022   a04905d  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 023   cc788f2  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+024   a04905d  2       Timing at 833 ps     -51.5     -27.7     +7.9       n/a       n/a    33,162.6 um2 die
+025   31a52df  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+026   6e0c7fa  2       GDS, release         +5.6      0         +7.9       0         0      33,162.6 um2 die
+027   6e0c7fa  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -109,3 +113,23 @@ machine.
 
 Run 023 is the CI flow on a clean clone of commit cc788f2, which records release 1.1:
 everything of run 022 passes again, in 1,089 s, with the machine otherwise idle.
+
+Run 024 times release 1.1's routed database (run 020) at the 1.2 GHz grade's 833 ps, with
+sign-off's timing and ``scripts/setup_classes.tcl`` (``024_period_833_classes.rst``). Its row
+gives sign-off's slack at 833 ps. 1,212 endpoints miss, most of them in the butterfly and the
+multiplier lanes, and a third to a half of the cells on the worst paths are RVT.
+
+Run 025 is the CI flow on a clean clone of commit 31a52df, the first with the corrected lock
+and the 1.2 GHz configuration, the flow at 833 ps and the slew guard's test: everything of
+run 023 passes, with ``slew-guard-bad`` added, in 1,051 s, while run 026's global placement
+shared the machine.
+
+Run 026 is the closure at 833 ps and the release run of release 1.2's candidate
+(``026_release_run.rst``), in one clean clone that followed main from 6a7c074 to 6e0c7fa.
+Its row gives sign-off's setup at 1.2 GHz; at 1.125 GHz it is +61.6 ps. Both grades ended
+SIGNOFF PASS with ``--release``. The own checks of clock skew at SS and of the clock schedule
+failed, so release 1.1 stays the current release.
+
+Run 027 is the CI flow on a clean clone of commit 6e0c7fa, the record commit of run 026:
+everything of run 025 passes again, in 968 s, while run 026's own checks and bad-input tests
+shared the machine.
