@@ -234,7 +234,8 @@ flops is not. The abstract and the slice report are unchanged.
 Releases 1.1 (a04905d) and 1.0 (4a4e286) predate today's lock, which holds
 the 1.2 GHz grade's limits and the corrected SRAM power. Rebuild them in a
 clean clone with build/ linked to an empty folder and **no lock folder
-beside the clone** (`../shared/lock`), so that `lock` is not applicable:
+beside the clone** (the folder of locked limits that `signoff lock`
+compares with), so that `lock` is not applicable:
 
     git checkout a04905d
     make release NUM_CORES=8 SIGNOFF_CORES=8
@@ -430,7 +431,7 @@ checkout. Both sign-offs ended SIGNOFF PASS with `--release` in both modes
 figures stand in the right-hand column of the Targets table.
 
 Release 1.0 stays buildable. In a clean clone, with build/ linked to an
-empty folder and no lock folder beside the clone (`../shared/lock`):
+empty folder and no folder of locked limits beside the clone:
 
     git checkout 4a4e286
     make release NUM_CORES=8 SIGNOFF_CORES=8
