@@ -36,23 +36,25 @@ FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.t
 GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl) \
   $(FLOW_DIR)/lib/global_place.tcl
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.tcl scan_order.tcl vt_lift.tcl \
-  slew_violators.tcl)
+  slew_violators.tcl clock_eco.tcl)
 GLOBAL_ROUTE_INPUTS = $(FLOW_DIR)/lib/global_route.tcl
 ECO_INPUTS = $(addprefix $(FLOW_DIR)/lib/,eco.tcl hold_eco.tcl slew_violators.tcl flavour_moves.tcl \
-  clock_eco.tcl)
+  clock_eco.tcl clock_schedule.tcl)
 CLEAN_INPUTS = $(FLOW_DIR)/lib/route_clean.tcl
 SLEW_INPUTS = $(addprefix $(FLOW_DIR)/lib/,slew_eco.tcl slew_violators.tcl flavour_moves.tcl)
 FINISH_INPUTS = $(FLOW_DIR)/lib/final_report.tcl
 
 # Write a stage key: the hash of its inputs' content, of the settings and of the key before it.
 # The file is only rewritten when the hash changes, so make reruns a stage on content, not dates.
+# The inputs are named relative to the project, so that a checkout in another folder with a
+# copy of build/ keeps its keys.
 # A stage whose result is missing runs in any case.
 # $(1) stage, $(2) input files, $(3) previous stage, $(4) result
 define stage_key
 $(FLOW_STAMPS)/$(1).key: $(if $(3),$(FLOW_STAMPS)/$(3).key) FORCE
 	@mkdir -p $(FLOW_STAMPS)
 	@{ echo '$(FLOW_SETTINGS)'; $(if $(3),cat $(FLOW_STAMPS)/$(3).key;) \
-	  $(if $(strip $(2)),sha256sum $(2);) true; } | sha256sum > $$@.new
+	  $(if $(strip $(2)),sha256sum $(2) | sed 's| $(PROJECT_DIR)/| |';) true; } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "flow: $(1) inputs changed"; fi
 $(FLOW_STAMPS)/$(1).done: $(if $(wildcard $(4)),,FORCE)
 endef

@@ -128,8 +128,10 @@ proc path_class {start end} {
 }
 
 # Collect the failing endpoints, one path each
+# find_timing_paths takes -slack_max in the libraries' time unit (ps) and converts it itself;
+# the path ends then give their slack in seconds.
 set ends [sta::find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
-  -slack_max [expr {$margin * 1e-12}] -sort_by_slack]
+  -slack_max $margin -sort_by_slack]
 set classes [dict create]
 foreach path_end $ends {
   set path [$path_end path]

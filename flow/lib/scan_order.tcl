@@ -158,37 +158,46 @@ proc scan_order_relocate {order arrivals window bound} {
   }
 
   # Split the links still past the bound, the link into the end register among them
-  # A register from elsewhere in the chain goes into the link where it shortens it most.
-  # The window gives way here: a rise at one link costs a hold buffer, a long link the slew.
-  for {set i 1} {$i < [llength $order]} {incr i} {
-    for {set tries 0} {$tries < 4} {incr tries} {
-      set a [lindex $order [expr {$i - 1}]]
-      set b [lindex $order $i]
-      set link [scan_order_distance $a $b]
-      if {$link <= $bound} break
-      set best -1
-      set best_span $link
-      for {set k 1} {$k < [llength $order] - 1} {incr k} {
-        if {$k == $i - 1 || $k == $i} continue
-        set register [lindex $order $k]
-        set span [expr {max([scan_order_distance $a $register], [scan_order_distance $register $b])}]
-        if {$span >= $best_span} continue
-        set previous [lindex $order [expr {$k - 1}]]
-        set next [lindex $order [expr {$k + 1}]]
-        if {[scan_order_distance $previous $next] > $bound} continue
-        set best $k
-        set best_span $span
+  # A register from elsewhere in the chain goes into the link where the longest of the three
+  # links that the move makes (the two around it and the one that closes its old place) is
+  # shortest, and shorter than the link split. The window gives way here: a rise at one link
+  # costs a hold buffer, a long link the slew. A link that a move makes past the bound is
+  # split on a later pass.
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set split 0
+    for {set i 1} {$i < [llength $order]} {incr i} {
+      for {set tries 0} {$tries < 4} {incr tries} {
+        set a [lindex $order [expr {$i - 1}]]
+        set b [lindex $order $i]
+        set link [scan_order_distance $a $b]
+        if {$link <= $bound} break
+        set best -1
+        set best_span $link
+        for {set k 1} {$k < [llength $order] - 1} {incr k} {
+          if {$k == $i - 1 || $k == $i} continue
+          set register [lindex $order $k]
+          set span [expr {max([scan_order_distance $a $register], [scan_order_distance $register $b])}]
+          if {$span >= $best_span} continue
+          set previous [lindex $order [expr {$k - 1}]]
+          set next [lindex $order [expr {$k + 1}]]
+          set span [expr {max($span, [scan_order_distance $previous $next])}]
+          if {$span >= $best_span} continue
+          set best $k
+          set best_span $span
+        }
+        if {$best < 0} break
+        set register [lindex $order $best]
+        set order [lreplace $order $best $best]
+        if {$best < $i} {
+          incr i -1
+        }
+        set order [linsert $order $i $register]
+        incr i
+        incr split
+        incr ::scan_order_relocated
       }
-      if {$best < 0} break
-      set register [lindex $order $best]
-      set order [lreplace $order $best $best]
-      if {$best < $i} {
-        incr i -1
-      }
-      set order [linsert $order $i $register]
-      incr i
-      incr ::scan_order_relocated
     }
+    if {$split == 0} break
   }
   return $order
 }

@@ -45,17 +45,31 @@ foreach key [lsort -integer -index 0 [lsort -integer -index 1 $chain_keys]] {
   lappend strip_chains [lindex $key 1]
 }
 
+# Split the flops into strips of equal count, west to east
+set flops [lsort -integer -index 0 $flops]
+set base [expr {$flop_count / $chain_count}]
+set extra [expr {$flop_count % $chain_count}]
+set strips {}
+set first 0
+for {set strip 0} {$strip < $chain_count} {incr strip} {
+  set length [expr {$base + ($strip < $extra ? 1 : 0)}]
+  lappend strips [lrange $flops $first [expr {$first + $length - 1}]]
+  incr first $length
+}
+
 # Reserve a flop with a synchronous reset to end each chain
 # scan_out is then known after a functional reset, with no gate between a
-# port and a port. Synthesis names such flops with the $_SDFF suffix, and
-# each chain takes the one nearest its scan_out port.
-set end_flops [dict create]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set port_box [[lindex $scan_outputs $chain] getBBox]
+# port and a port. Synthesis names such flops with the $_SDFF suffix. Each
+# chain takes the one of its own strip nearest its scan_out port: taken from
+# the whole core, as release 1.1 did, the end flop lay up to 200 um from the
+# rest of its chain. A strip without one takes the nearest of a neighbour's
+# and gives that strip its own flop nearest the one taken, so that the
+# chains keep their lengths.
+proc scan_end_candidate {members port_box} {
   set best -1
   set best_distance 0
   set index 0
-  foreach member $flops {
+  foreach member $members {
     if {[string match {*$_SDFF*} [[lindex $member 2] getName]]} {
       set distance [expr {abs([lindex $member 0] - [$port_box xMin]) + abs([lindex $member 1] - [$port_box yMin])}]
       if {$best < 0 || $distance < $best_distance} {
@@ -65,27 +79,64 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     }
     incr index
   }
-  if {$best < 0} {
-    error "scan_stitch: no flop with a synchronous reset is left to end chain $chain"
-  }
-  dict set end_flops $chain [lindex $flops $best]
-  set flops [lreplace $flops $best $best]
+  return [list $best $best_distance]
 }
-set flop_count [llength $flops]
+set end_flops [dict create]
+set borrowed 0
+for {set strip 0} {$strip < $chain_count} {incr strip} {
+  set chain [lindex $strip_chains $strip]
+  set port_box [[lindex $scan_outputs $chain] getBBox]
+  set members [lindex $strips $strip]
+  lassign [scan_end_candidate $members $port_box] best best_distance
+  if {$best >= 0} {
+    dict set end_flops $chain [lindex $members $best]
+    lset strips $strip [lreplace $members $best $best]
+    continue
+  }
+  set donor -1
+  foreach other [list [expr {$strip - 1}] [expr {$strip + 1}]] {
+    if {$other < 0 || $other >= $chain_count} continue
+    lassign [scan_end_candidate [lindex $strips $other] $port_box] index distance
+    if {$index >= 0 && ($donor < 0 || $distance < $donor_distance)} {
+      set donor $other
+      set donor_index $index
+      set donor_distance $distance
+    }
+  }
+  if {$donor < 0} {
+    error "scan_stitch: no flop with a synchronous reset in strip $strip or beside it to end chain $chain"
+  }
+  set donor_members [lindex $strips $donor]
+  set end [lindex $donor_members $donor_index]
+  set donor_members [lreplace $donor_members $donor_index $donor_index]
+  set nearest 0
+  set nearest_distance -1
+  set index 0
+  foreach member $members {
+    set distance [expr {abs([lindex $member 0] - [lindex $end 0]) + abs([lindex $member 1] - [lindex $end 1])}]
+    if {$nearest_distance < 0 || $distance < $nearest_distance} {
+      set nearest $index
+      set nearest_distance $distance
+    }
+    incr index
+  }
+  lappend donor_members [lindex $members $nearest]
+  lset strips $donor $donor_members
+  lset strips $strip [lreplace $members $nearest $nearest]
+  dict set end_flops $chain $end
+  incr borrowed
+}
+puts "scan_stitch: each chain ends at a flop with a synchronous reset in its own strip,\
+  [expr {$chain_count - $borrowed}] of $chain_count without a trade with a neighbour"
 
-# Split the flops into strips of equal count, west to east
+# Walk each strip
 # Global placement leaves cells off the rows, so each half strip is walked
 # in bands of one row height.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set flops [lsort -integer -index 0 $flops]
-set base [expr {$flop_count / $chain_count}]
-set extra [expr {$flop_count % $chain_count}]
 set chains [dict create]
-set first 0
 for {set strip 0} {$strip < $chain_count} {incr strip} {
-  set length [expr {$base + ($strip < $extra ? 1 : 0)}]
-  set members [lrange $flops $first [expr {$first + $length - 1}]]
-  incr first $length
+  set members [lsort -integer -index 0 [lindex $strips $strip]]
+  set length [llength $members]
 
   # Run up the western half of the strip and back down the eastern half
   # so that both ends of the chain come out at the south edge, where its
