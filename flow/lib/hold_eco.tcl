@@ -18,9 +18,14 @@
 #                          specification asks 6 ps at sign-off, and in run 016 an SRAM data
 #                          pin that the repair had taken to 6.1 ps on estimated wires read
 #                          1.1 ps once the new buffers were routed and extracted)
-#   HOLD_ECO_PORT_MARGIN   hold slack it aims at on paths from inputs and to outputs (11),
-#                          since the parent times the block flat and reads hold 4 to 6 ps
-#                          worse there
+#   HOLD_ECO_INPUT_MARGIN  hold slack it aims at on paths from inputs (17), and
+#   HOLD_ECO_OUTPUT_MARGIN on paths to outputs (57): the parent times the block flat and
+#                          reads hold 4 to 6 ps worse there, and release 1.2 keeps the port hold
+#                          of release 1.1 (inputs +22.0 ps in the views' check, outputs +56.3 ps
+#                          at sign-off). On run 026's database the views' check read inputs
+#                          10.8 ps above this stage's figure (+18.7 against +7.9 ps) and sign-off
+#                          read outputs 3.4 ps above it (+54.8 against +51.4 ps); each target is
+#                          that figure less the offset, with 3 ps for extraction
 #   HOLD_ECO_SETUP_MARGIN  setup slack that no hold buffer may take a path below (2)
 #   HOLD_ECO_DELAY_CELL    cell for the endpoints that repair_timing leaves (BUFx2_ASAP7_75t_R,
 #                          the slowest buffer outside DONT_USE_CELLS)
@@ -32,6 +37,10 @@
 #   HOLD_ECO_STOP_AFTER_PLACE  1 ends the stage after placement, writing nothing
 #   HOLD_ECO_LEAF_SPAN     half-perimeter (um) over which a clock leaf's loads are split into
 #                          groups with a buffer each (80; flow/lib/clock_eco.tcl)
+#   HOLD_ECO_SRAM_WINDOW   how far before the latest register an SRAM clock pin may come at
+#                          SS before it gets delay buffers (68; flow/lib/clock_eco.tcl)
+#   HOLD_ECO_SRAM_STEP     delay of one such buffer with its wire at SS (12), and
+#   HOLD_ECO_SRAM_FF_STEP  at FF (8), as run 026's database extracted them
 
 set stage_start [clock seconds]
 proc env_or {name default} {
@@ -68,7 +77,8 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 set hold_margin [env_or HOLD_ECO_MARGIN 11]
-set port_margin [env_or HOLD_ECO_PORT_MARGIN 11]
+set input_margin [env_or HOLD_ECO_INPUT_MARGIN 17]
+set output_margin [env_or HOLD_ECO_OUTPUT_MARGIN 57]
 set setup_margin [env_or HOLD_ECO_SETUP_MARGIN 2]
 set delay_cell [env_or HOLD_ECO_DELAY_CELL BUFx2_ASAP7_75t_R]
 set drt_rounds [env_or HOLD_ECO_DRT_ROUNDS 3]
@@ -134,7 +144,7 @@ proc report_slack {title} {
   say "  $::fast_corner hold from inputs [worst_path_slack -from [all_inputs]] ps,\
     to outputs [worst_path_slack -to [all_outputs]] ps"
   set counts {}
-  foreach limit [list 0 $::hold_margin $::port_margin] {
+  foreach limit [list 0 $::hold_margin] {
     lappend counts "[llength [hold_endpoints_below $limit]] below $limit ps"
   }
   say "  $::fast_corner hold endpoints: [join $counts {, }]"
@@ -149,8 +159,8 @@ if {$remeasure} {
 set_propagated_clock [all_clocks]
 read_spef_by_corner $before_spef
 say "Hold ECO of $::env(DESIGN_NAME), [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]"
-say "targets: hold $hold_margin ps on every endpoint, $port_margin ps on paths from inputs and to\
-  outputs, at the $fast_corner corner; setup margin $setup_margin ps"
+say "targets: hold $hold_margin ps on every endpoint, $input_margin ps on paths from inputs and\
+  $output_margin ps on paths to outputs, at the $fast_corner corner; setup margin $setup_margin ps"
 report_slack "routed, before the hold ECO, port budgets\
   [expr {$remeasure ? "from the extracted tree" : "of 5_route.sdc"}]"
 
@@ -171,9 +181,10 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-proc set_port_min_delays {tighten} {
+proc set_port_min_delays {input_tighten output_tighten} {
   foreach entry $::port_min_delays {
     lassign $entry command value rest
+    set tighten [expr {$command eq "set_input_delay" ? $input_tighten : $output_tighten}]
     eval [list $command [expr {$value - $tighten}]] $rest
   }
 }
@@ -226,9 +237,23 @@ if {[llength $leaf_buffers]} {
   estimate_parasitics -placement
   read_spef_by_corner $before_spef
 }
+
+# Bring early SRAM clock pins back into the schedule's window
+# The tree stage schedules the SRAM pins on estimated parasitics; routed and extracted, run
+# 026's SRAM branch came 27 to 42 ps earlier than that estimate and the registers about 20 ps
+# earlier, 103.6 ps of skew at SS against the limit of 80 ps. The pins are measured once, on
+# the extracted parasitics, and each early one gets its delay buffers (flow/lib/clock_eco.tcl).
+set sram_buffers [clock_eco_delay_srams [env_or HOLD_ECO_SRAM_WINDOW 68] [env_or HOLD_ECO_SRAM_STEP 12] \
+  [env_or HOLD_ECO_SRAM_FF_STEP 8] 4]
+say "SRAM clock pins: [llength $sram_buffers] delay buffers added"
+if {[llength $sram_buffers]} {
+  estimate_parasitics -placement
+  read_spef_by_corner $before_spef
+}
 set_dont_use $::env(DONT_USE_CELLS)
-set_port_min_delays [expr {$port_margin - $hold_margin}]
-say "port paths at the $fast_corner corner with their targets raised by [expr {$port_margin - $hold_margin}] ps:\
+set_port_min_delays [expr {$input_margin - $hold_margin}] [expr {$output_margin - $hold_margin}]
+say "port paths at the $fast_corner corner with their targets raised by [expr {$input_margin - $hold_margin}] ps\
+  from inputs and [expr {$output_margin - $hold_margin}] ps to outputs:\
   from inputs [worst_path_slack -from [all_inputs]] ps, to outputs [worst_path_slack -to [all_outputs]] ps"
 if {[env_or HOLD_ECO_REPAIR_TIMING 1]} {
   repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
@@ -351,7 +376,7 @@ set skipped [lsort -unique $skipped]
 foreach entry $skipped {
   say "  left for want of room: $entry"
 }
-set_port_min_delays 0
+set_port_min_delays 0 0
 
 # Find the new cells and every net whose pins changed
 set new_insts {}

@@ -99,7 +99,40 @@ global_connect
 # Each channel has one strap of each net on M5 and M7, and in run 013 a BUFx12f tree buffer
 # and a dummy load in the mouth of one dropped VDD by 19 mV (2.7%). The soft blockages keep
 # out global placement only, so the tree's cells are moved into the open rows beyond the
-# channel's end, where detailed placement legalizes them.
+# channel's end, where detailed placement legalizes them. A leaf buffer whose registers lie
+# nearer the channel's middle height than that end goes to the middle height instead, where
+# the SRAM clock buffers stand between M8 straps of both nets: moved to the end, the leaf of
+# u_buffer's write registers beside banks B2 and B3 stood 40 um from its loads in run 026,
+# 120 ps of clock-pin slew at TT and 23 ps later than the schedule at SS.
+proc leaf_load_centre {inst} {
+  set output ""
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      set output [$term getNet]
+    }
+  }
+  if {$output eq "" || $output eq "NULL"} {
+    return {}
+  }
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach term [$output getITerms] {
+    if {![$term isInputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      return {}
+    }
+    lassign [[$term getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {$count == 0} {
+    return {}
+  }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 proc move_out_of_channels {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -122,23 +155,46 @@ proc move_out_of_channels {} {
   set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
   set moved 0
   foreach inst [$block getInsts] {
-    if {![regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_(root|trunk_|delay_)|write_clock_delay_|early_leaf_delay_)} [$inst getName]]} continue
+    if {![regexp {^(clkbuf_|clkload|delaybuf_|sram_clock_(root|trunk_|delay_)|write_clock_delay_|early_leaf_delay_|clock_leaf_split_)} [$inst getName]]} continue
     lassign [$inst getLocation] x y
     foreach channel $channels {
       lassign $channel left bottom right top
       if {$x + [[$inst getMaster] getWidth] <= $left || $x >= $right || $y >= $top || $y < $bottom} continue
       if {$bottom > $core_middle} {
-        set y [expr {$bottom - $mouth - [[$inst getMaster] getHeight]}]
+        set out_y [expr {$bottom - $mouth - [[$inst getMaster] getHeight]}]
       } else {
-        set y [expr {$top + $mouth}]
+        set out_y [expr {$top + $mouth}]
+      }
+      set middle_y [expr {($bottom + $top - [[$inst getMaster] getHeight]) / 2}]
+      set centre [leaf_load_centre $inst]
+      if {[llength $centre] && abs([lindex $centre 1] - $middle_y) < abs([lindex $centre 1] - $out_y)} {
+        if {$y == $middle_y} continue
+        set y $middle_y
+        set where "to the channel's middle height, nearer its registers,"
+      } else {
+        set y $out_y
+        set where "out of the channel"
       }
       $inst setLocation $x $y
-      puts "post_cts: [$inst getName] moved out of the channel to y = [expr {$y / double($dbu)}] um"
+      puts "post_cts: [$inst getName] moved $where to y = [expr {$y / double($dbu)}] um"
       incr moved
     }
   }
-  puts "post_cts: $moved tree cells moved out of the SRAM channels"
+  puts "post_cts: $moved tree cells moved in or out of the SRAM channels"
 }
+
+# Split clock leaves whose loads lie far apart, before the schedule measures them
+# In run 026 the hold ECO split two such leaves on the routed database, one buffer below the
+# leaf, so the write registers of banks B2 and B3 came at up to 317.1 ps at SS, 23 ps after
+# the latest other register. Here, once the tree's cells are out of the channels, far groups
+# of a leaf's registers get copies of the leaf buffer at the same depth, and a leaf with one
+# group moves to its registers (flow/lib/clock_eco.tcl); the copies that land in a channel
+# are then placed as the other tree cells are.
+move_out_of_channels
+source [file join [file dirname $::env(POST_CTS_TCL)] clock_eco.tcl]
+set leaf_splits [clock_eco_split_leaves [expr {[info exists ::env(CTS_LEAF_SPAN)] ? $::env(CTS_LEAF_SPAN) : 80}] \
+  clock_leaf_split_cts_ 1]
+puts "post_cts: [llength $leaf_splits] copies of leaf buffers for registers that lie far apart"
 move_out_of_channels
 
 # Read the constraints again on the built tree
