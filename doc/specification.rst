@@ -409,8 +409,10 @@ Scan
 
 Every flop is replaced by a scan flop and stitched into 16 chains of
 equal length (within one flop) after global placement, by the project's
-own script: each chain takes one strip of the core, in placement order.
-After the clock tree, ``flow/lib/scan_order.tcl`` orders each chain again
+own script: each chain takes one strip of the core, in placement order,
+and ends at the flop with a synchronous reset of its own strip that lies
+nearest its ``scan_out`` port (a strip without one trades a flop with a
+neighbour, so that lengths stay equal). After the clock tree, ``flow/lib/scan_order.tcl`` orders each chain again
 by clock arrival. A chain keeps its flops, its end flop and its ports, so
 lengths stay as they were. From ``scan_in`` on, the next flop is the
 nearest one whose early clock arrival at FF is within 12 ps of the latest
@@ -423,11 +425,11 @@ step of 12 ps and the derates' pessimism without buffers. A chain leaves a
 clock-gate branch only where placement gives no nearer flop on it. No lockup latch
 is used. Nearest-first ordering strands a few flops until a chain's end, so
 each flop on a link longer than 40 um is then moved to the place in its
-chain where both its new links are within 40 um and keep the 12 ps step,
-and a link still longer gets a flop from elsewhere in the chain where that
-shortens it most, whatever the step. Links into a chain's end flop can stay
-longer, because the end flop is fixed, and the script reports every link
-over 40 um and the longest. The order after the clock tree is ``scan_chains_cts.txt``
+chain where both its new links are within 40 um and keep the 12 ps step.
+A link still longer then gets the flop from elsewhere in the chain for which
+the longest of the three links that the move makes is shortest, whatever
+the step, in up to three passes. The bound is 40 um; the script reports
+every link over it and the longest. The order after the clock tree is ``scan_chains_cts.txt``
 beside the database; the one of global placement stays as
 ``scan_chains.txt``, which the floorplan check reads. Scan ports stand in
 the RTL, with ``scan_out`` tied low there. The kit's scan flops have only
@@ -577,6 +579,24 @@ Write lead               The write registers' earliest early arrival at FF at
                          most 12 ps before the latest SRAM pin's
 =======================  =====================================================
 
+Two steps keep the schedule on the routed database:
+
+- **Leaves near their registers (tree stage).** A leaf buffer in an SRAM
+  channel whose registers lie nearer the channel's middle height than its
+  end stands at the middle height, beside the SRAM clock buffers, instead of
+  beyond the channel's end. A leaf whose registers lie more than 80 um apart
+  (half-perimeter) gets, for each group of registers beyond a 12 um gap in x
+  but the nearest, a copy of its buffer fed from its own input net, so that
+  every register keeps the leaf's depth (``flow/lib/clock_eco.tcl``).
+- **SRAM pins trimmed on the extraction (hold ECO).** Routed and extracted,
+  the SRAM branch comes earlier against the registers than the tree stage's
+  estimate (run 026: 27 to 42 ps earlier, the registers about 20 ps
+  earlier). Before its hold repair, the hold ECO reads the extracted
+  arrivals once and gives each SRAM pin more than 68 ps before the latest
+  register at SS as many delay buffers (BUFx12f, 12 ps each at SS, 8 ps at
+  FF) in front of its own buffer as bring it within 68 ps, at most four, and
+  fewer where the write lead at FF would break.
+
 ``scripts/clock_schedule_check.tcl`` measures the same rules on a
 database with a built tree, and ``tests/clock_schedule_bad.sh`` shows it
 failing a tree with one SRAM clock pin hung back on the latest register
@@ -637,6 +657,12 @@ share their footprint, so no wire changes. Repair itself cannot do this
 last step, because it estimates the wires of the nets that it touches
 again from the placement, which read the m_axis_tready paths of the first
 833 ps layout 5.6 ps better than their extraction.
+
+Hold at the ports is kept at release 1.1's level or above: +22.0 ps at the
+inputs in the views' Liberty check and +56.3 ps at the outputs at
+sign-off. The hold ECO aims at 17 ps on paths from inputs and 57 ps on
+paths to outputs in its own timing, which read 10.8 ps and 3.4 ps below
+those checks on run 026's database; every other endpoint it takes to 11 ps.
 
 RTL freeze
 ----------

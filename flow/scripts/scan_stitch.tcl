@@ -281,11 +281,13 @@ proc scan_port_buffer {port master core index} {
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
   } else {
-    # The port moves to the buffer's output
+    # The port moves to the buffer's output. The buffer's input net is the end flop's
+    # output, which its functional loads share, so only the net to the port is held.
     $port disconnect
     $port connect $net
     [$buffer findITerm A] connect $port_net
     [$buffer findITerm Y] connect $net
+    set port_net $net
   }
   $port_net setDoNotTouch 1
 }
