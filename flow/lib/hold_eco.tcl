@@ -227,22 +227,13 @@ say "cells before the ECO, fill removed: [dict size $before]"
 # Repair hold
 global_route -start_incremental
 
-# Split clock leaves whose loads lie far apart, before the repair sees their clocks
-# The new buffers are placed and routed with the repair's cells. The nets that they change
-# are estimated from the placement until the stage extracts them at its end.
-source [file join [file dirname [info script]] clock_eco.tcl]
-set leaf_buffers [clock_eco_split_leaves [env_or HOLD_ECO_LEAF_SPAN 80]]
-say "clock leaves: [llength $leaf_buffers] buffers added"
-if {[llength $leaf_buffers]} {
-  estimate_parasitics -placement
-  read_spef_by_corner $before_spef
-}
-
 # Bring early SRAM clock pins back into the schedule's window
 # The tree stage schedules the SRAM pins on estimated parasitics; routed and extracted, run
 # 026's SRAM branch came 27 to 42 ps earlier than that estimate and the registers about 20 ps
 # earlier, 103.6 ps of skew at SS against the limit of 80 ps. The pins are measured once, on
-# the extracted parasitics, and each early one gets its delay buffers (flow/lib/clock_eco.tcl).
+# the extracted parasitics, before any clock net changes, and each early one gets its delay
+# buffers (flow/lib/clock_eco.tcl).
+source [file join [file dirname [info script]] clock_eco.tcl]
 set sram_buffers [clock_eco_delay_srams [env_or HOLD_ECO_SRAM_WINDOW 68] [env_or HOLD_ECO_SRAM_STEP 12] \
   [env_or HOLD_ECO_SRAM_FF_STEP 8] 4]
 say "SRAM clock pins: [llength $sram_buffers] delay buffers added"
@@ -250,6 +241,17 @@ if {[llength $sram_buffers]} {
   estimate_parasitics -placement
   read_spef_by_corner $before_spef
 }
+
+# Split clock leaves whose loads lie far apart, before the repair sees their clocks
+# The new buffers are placed and routed with the repair's cells. The nets that they change
+# are estimated from the placement until the stage extracts them at its end.
+set leaf_buffers [clock_eco_split_leaves [env_or HOLD_ECO_LEAF_SPAN 80]]
+say "clock leaves: [llength $leaf_buffers] buffers added"
+if {[llength $leaf_buffers]} {
+  estimate_parasitics -placement
+  read_spef_by_corner $before_spef
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_port_min_delays [expr {$input_margin - $hold_margin}] [expr {$output_margin - $hold_margin}]
 say "port paths at the $fast_corner corner with their targets raised by [expr {$input_margin - $hold_margin}] ps\
