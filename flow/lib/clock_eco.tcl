@@ -165,21 +165,17 @@ proc clock_eco_split_leaves {span {prefix clock_leaf_split_} {move 0}} {
 # registers' leaves came about 20 ps earlier: 103.6 ps of skew with the write registers
 # that the hold ECO's leaf split had made late. Each SRAM clock pin more than the window
 # before the latest register at the slow corner gets as many delay buffers in front of its
-# own buffer as bring it into the window at step ps each, at most max_steps, and no more
-# than keep it 4 ps inside the schedule's latest place for an SRAM pin (the skew aim less
-# the SRAM span before the latest register, flow/lib/clock_schedule.tcl). Fewer are added
-# where its early arrival at the fast corner, ff_step ps a buffer later, would lead the
-# write registers' earliest by more than the schedule allows (write_lead): that lead costs
-# hold buffers at the SRAM inputs. The
+# own buffer as bring it into the window at step ps each, at most max_steps. Fewer are
+# added where its early arrival at the fast corner, ff_step ps a buffer later, would lead
+# the write registers' earliest by more than the schedule allows (write_lead of
+# flow/lib/clock_schedule.tcl): that lead costs hold buffers at the SRAM inputs. The
 # arrivals are read once from the session's timing, in which the slow corner gives the late
 # arrival and the fast corner the early one: the new buffers' wires are not routed yet, and
 # estimated from the placement they read several ps apart from the extraction. Returns the
 # new buffers.
 proc clock_eco_delay_srams {window step ff_step max_steps} {
   source [file join $::clock_eco_dir clock_schedule.tcl]
-  set targets [schedule_targets]
-  set write_lead [dict get $targets write_lead]
-  set sram_room [expr {[dict get $targets skew_aim] - [dict get $targets sram_span] + 4.0}]
+  set write_lead [dict get [schedule_targets] write_lead]
   set block [ord::get_db_block]
   set latest -1e9
   set write_early 1e9
@@ -208,8 +204,7 @@ proc clock_eco_delay_srams {window step ff_step max_steps} {
     lassign $entry term late early
     set name [[$term getInst] getName]
     if {$late >= $latest - $window} continue
-    set steps [expr {min($max_steps, int(ceil(($latest - $window - $late) / $step)),
-      int(floor(($latest - $sram_room - $late) / $step)))}]
+    set steps [expr {min($max_steps, int(ceil(($latest - $window - $late) / $step)))}]
     set ff_room [expr {int(floor(($write_early - $write_lead - $early) / $ff_step))}]
     if {$ff_room < $steps} {
       puts [format "clock_eco: %s/clk takes %d of %d delay buffers: at FF it comes at %.1f ps, and the write registers' earliest at %.1f ps (least lead %.1f ps)" \
