@@ -148,12 +148,17 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.
 # places only the new cells and routes only the nets whose pins changed. Both read the
 # routed and filled 5_3_fillcell.odb or its successor and write new databases; the last
 # replaces 5_route.odb, which the finish stage reads. A hold ECO that ends with a violation
-# against a net it kept runs once more, with that net routed again.
+# against a net it kept runs once more, with that net routed again. A hold ECO that still
+# ends with hold under zero is followed by a second pass on its own routed database and
+# extraction (in hold2/, with the same script and the same retry): the first pass times the
+# nets that its new cells change on wires estimated from the placement, and in run 028 the
+# SRAM clock trim came out later at FF than so estimated, 5.58 ps under zero at eight SRAM
+# data inputs. The second pass reads every net extracted.
 ECO_SETUP_MARGIN ?= 5
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	@echo "flow: timing ECO"
-	rm -f $(FLOW_RESULTS)/5_4_eco* $(FLOW_RESULTS)/5_5_hold*
+	rm -rf $(FLOW_RESULTS)/5_4_eco* $(FLOW_RESULTS)/5_5_hold* $(FLOW_RESULTS)/hold2
 	$(ORFS) vars
 	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
 	  ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/eco.tcl \
@@ -164,9 +169,25 @@ $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
 	{ test -s $(FLOW_RESULTS)/5_5_hold_release.txt && \
 	  bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
 	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
-	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold_retry.log'; }
+	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_5_hold_retry.log'; } || \
+	{ test -s $(FLOW_RESULTS)/5_5_hold.odb -a -s $(FLOW_RESULTS)/5_5_hold.spef && \
+	  $(call hold_second_pass,5_5_hold2.log) || \
+	  { test -s $(FLOW_RESULTS)/hold2/5_5_hold_release.txt && $(call hold_second_pass,5_5_hold2_retry.log); } && \
+	  cp $(FLOW_RESULTS)/hold2/5_5_hold.odb $(FLOW_RESULTS)/hold2/5_5_hold.sdc $(FLOW_RESULTS)/hold2/5_5_hold.spef \
+	    $(FLOW_RESULTS)/; }
 	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
+
+# The hold ECO's second pass: its input is the first pass's routed database and extraction,
+# under the names that hold_eco.tcl reads, in a folder of its own; $(1) is the log's name.
+hold_second_pass = { mkdir -p $(FLOW_RESULTS)/hold2 $(FLOW_WORK)/reports/asap7/jute_rsg/$(FLOW_VARIANT)/hold2 && \
+  cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/hold2/5_4_eco.odb && \
+  cp $(FLOW_RESULTS)/5_5_hold.spef $(FLOW_RESULTS)/hold2/5_4_eco.spef && \
+  cp $(FLOW_RESULTS)/slice_sites.txt $(FLOW_RESULTS)/hold2/ && \
+  bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
+  RESULTS_DIR=$(FLOW_RESULTS)/hold2 REPORTS_DIR=$(FLOW_WORK)/reports/asap7/jute_rsg/$(FLOW_VARIANT)/hold2 \
+  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
+  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/$(1)'; }
 
 # Detailed route over the ECO's wiring, with every net free
 route_clean: $(FLOW_STAMPS)/route_clean.done
