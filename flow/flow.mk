@@ -153,7 +153,9 @@ $(FLOW_STAMPS)/route.done: $(FLOW_STAMPS)/route.key $(FLOW_STAMPS)/global_route.
 # extraction (in hold2/, with the same script and the same retry): the first pass times the
 # nets that its new cells change on wires estimated from the placement, and in run 028 the
 # SRAM clock trim came out later at FF than so estimated, 5.58 ps under zero at eight SRAM
-# data inputs. The second pass reads every net extracted.
+# data inputs. The second pass reads every net extracted, so its port targets need less
+# room for the extraction: 13 ps from inputs (the views' check then reads 22.0 ps or more, at
+# run 026's offset of 10.8 ps) and 55 ps to outputs (sign-off then reads 58 ps or more).
 ECO_SETUP_MARGIN ?= 5
 eco: $(FLOW_STAMPS)/eco.done
 $(FLOW_STAMPS)/eco.done: $(FLOW_STAMPS)/eco.key $(FLOW_STAMPS)/route.done
@@ -186,6 +188,7 @@ hold_second_pass = { mkdir -p $(FLOW_RESULTS)/hold2 $(FLOW_WORK)/reports/asap7/j
   cp $(FLOW_RESULTS)/slice_sites.txt $(FLOW_RESULTS)/hold2/ && \
   bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
   RESULTS_DIR=$(FLOW_RESULTS)/hold2 REPORTS_DIR=$(FLOW_WORK)/reports/asap7/jute_rsg/$(FLOW_VARIANT)/hold2 \
+  HOLD_ECO_INPUT_MARGIN=13 HOLD_ECO_OUTPUT_MARGIN=55 \
   openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/hold_eco.tcl \
   2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/$(1)'; }
 
