@@ -59,7 +59,9 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
 
 # Reserve a flop with a synchronous reset to end each chain
 # scan_out is then known after a functional reset, with no gate between a
-# port and a port. Synthesis names such flops with the $_SDFF suffix. Each
+# port and a port. Synthesis names such flops $_SDFF_ (reset only) and $_SDFFE_
+# (reset over the enable); a $_SDFFCE_ flop resets only while its enable is high,
+# so it can stay unknown after a reset and is not taken (run 028 took two). Each
 # chain takes the one of its own strip nearest its scan_out port: taken from
 # the whole core, as release 1.1 did, the end flop lay up to 200 um from the
 # rest of its chain. A strip without one takes the nearest of a neighbour's
@@ -70,7 +72,7 @@ proc scan_end_candidate {members port_box} {
   set best_distance 0
   set index 0
   foreach member $members {
-    if {[string match {*$_SDFF*} [[lindex $member 2] getName]]} {
+    if {[regexp {\$_SDFFE?_} [[lindex $member 2] getName]]} {
       set distance [expr {abs([lindex $member 0] - [$port_box xMin]) + abs([lindex $member 1] - [$port_box yMin])}]
       if {$best < 0 || $distance < $best_distance} {
         set best $index
