@@ -454,9 +454,11 @@ the findings of the release 1.1 plan:
 Final state at release 1.2
 --------------------------
 
-Release 1.2 changes neither the RTL nor the testbench. Run 026 is its
-release run; three of its own targets are missed (the README's Release 1.2
-section), which leaves release 1.1 the current release.
+Release 1.2 changes neither the RTL nor the testbench. Runs 026 and 028
+are its two closures; each misses targets of its own (the README's Release
+1.2 section), which leaves release 1.1 the current release. Run 028 fixed
+run 026's clock skew, port hold and scan link, and missed the hold-buffer
+bound, the hold aim of +6 ps and the four-state check of the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -477,10 +479,11 @@ section), which leaves release 1.1 the current release.
        workload at 0.833 ns, 66.70 mW, IR 1.61% (VDD) and 1.59% (VSS).
    * - SG-3
      - Closed
-     - The schedule check passed at the tree stage of run 026 (68.3 ps at SS,
-       estimated); sign-off setup at SS +5.6 ps at 1.2 GHz and +61.6 ps at
-       1.125 GHz. No useful skew was used. The routed skew of 103.6 ps at SS
-       is a missed target of its own (README).
+     - The schedule check passed at the tree stage of runs 026 and 028, and
+       on run 028's routed database (67.5 ps at SS, 50.9 ps at FF, SRAM pins
+       included); sign-off setup at SS in run 028: +5.2 ps (butterfly, stage1_operand to stage2_zero_partial) at 1.2 GHz and
+       +61.2 ps at 1.125 GHz. No useful skew was used. Run 026's routed
+       skew of 103.6 ps at SS is closed by run 028's SRAM trim.
    * - SG-4
      - Closed
      - Sign-off power and ir at both grades in run 026 with no ``macro_mw``:
@@ -488,9 +491,12 @@ section), which leaves release 1.1 the current release.
        30.82 mW against release 1.1s 30.47 mW like for like.
    * - SG-5
      - Closed
-     - ``rebuilt`` 7 of 7 in both grades at the release pass of run 026; scan
-       shift through all 16 chains on the routed netlist passed; the
-       integration note says the chain list changed.
+     - ``rebuilt`` 7 of 7 in both grades at the release pass of run 026 and
+       7 of 7 each in run 028's record runs; scan shift through all 16 chains on
+       the routed netlist passed in both; the integration note says the
+       chain list changed. Run 028's chains 0 and 2 end at flops whose reset
+       waits for their enable, which the four-state check caught; the
+       stitch is fixed since (commit dafcf53).
    * - IF-1
      - Open
      - Rule 2 of the interface document gives the bound of seven. No bench

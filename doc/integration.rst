@@ -2,10 +2,11 @@ Jute-RSG integration
 ====================
 
 Jute-RSG is delivered to the modem's top level as one hard block,
-``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for run 026,
-the signed-off candidate of release 1.2; release 1.1, the current release,
-has its own note at commit a04905d. The block holds ten SRAMs and 82,640
-placed standard cells, runs on the single clock ``clk`` at 1.125 GHz or
+``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for run 028,
+the second candidate of release 1.2, whose views are under ``release/``;
+release 1.1, the current release, has its own note at commit a04905d, and
+run 026, the first candidate, at commit 6e0c7fa. The block holds ten SRAMs
+and 83,257 placed standard cells, runs on the single clock ``clk`` at 1.125 GHz or
 1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9
 feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
@@ -237,7 +238,8 @@ Figures
 -------
 
 The figures come from the check reports of ``make views`` and from the
-sign-off of run 026, whose layout serves both speed grades. Release 1.1's
+sign-off of run 028 (with ``--record``), whose layout serves both speed
+grades. Release 1.1's
 figures (run 020) are in the README's Targets table.
 
 .. list-table::
@@ -246,52 +248,50 @@ figures (run 020) are in the README's Targets table.
 
    * - Figure
      - Limit
-     - Run 026
+     - Run 028
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 184.2, 243.8 and 290.6 ps
+     - 207.0, 239.5 and 282.9 ps
    * - Clock arrival at FF: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 138.3, 171.0 and 203.8 ps
+     - 145.2, 168.3 and 200.5 ps
    * - Derate share that the input arcs leave out, SS and FF
      - none
-     - up to 29.8 and 18.3 ps
+     - up to 29.8 and 18.6 ps
    * - Output tables above the flat minimum delay, SS and FF
      - none
-     - up to 26.9 and 14.3 ps
+     - up to 28.5 and 15.0 ps
    * - Liberty arcs against flat timing, worst difference, SS and FF
      - 1 ps or 1%
-     - 1.30 ps and 0.91 ps, over 566 arcs each
+     - 1.18 ps and 0.80 ps, over 566 arcs each
    * - Hold margin at the functional inputs, SS and FF
      - 0 ps
-     - 70.8 ps (``m_axis_tready``) and 20.7 ps (``s_axis_tdata``)
+     - 85.2 ps (``s_axis_tdata``) and 26.6 ps (``s_axis_tlast``)
    * - Hold margin at the functional outputs, SS and FF
      - 0 ps
-     - 88.2 and 42.5 ps (``m_axis_tdata``)
+     - 90.1 and 45.0 ps (``m_axis_tdata``)
    * - Hold margin at the scan ports in mode func, inputs and outputs, FF
      - 0 ps
-     - 18.7 and 46.1 ps
+     - 24.1 and 51.9 ps
    * - Hold slack inside the block, FF
      - 0 ps; 6 ps aim
-     - +7.9 ps
+     - +0.9 ps (the aim is missed)
    * - Setup slack at SS, 1.125 GHz and 1.2 GHz
      - 0 ps
-     - +61.6 ps and +5.6 ps
+     - +61.2 ps and +5.2 ps (butterfly, stage1_operand to stage2_zero_partial)
    * - Static IR drop, VDD and VSS, 1.125 GHz
      - 2.5% (17.5 mV)
-     - 1.51% (10.6 mV) and 1.49% (10.4 mV)
+     - 1.81% (12.7 mV) and 1.72% (12.0 mV)
    * - Static IR drop, VDD and VSS, 1.2 GHz
      - 2.5% (17.5 mV)
-     - 1.61% (11.3 mV) and 1.59% (11.1 mV)
-   * - IR drop left to the top level, VDD and VSS, 1.2 GHz
-     - share of 2.5%
-     - 0.89% and 0.91%
+     - 1.93% (13.5 mV) and 1.84% (12.8 mV)
    * - Power at TT, workload run, 1.125 GHz and 1.2 GHz
      - none
-     - 62.6 mW and 66.7 mW
+     - 62.88 mW and 67.01 mW
    * - Scan chains: flops and output
      - 16 chains
-     - 0 to 7: 564, not inverted; 8 to 15: 563, inverted
+     - 0 to 7: 564, not inverted; 8 to 15: 563, inverted; ``scan_out[0]``
+       and ``scan_out[2]`` unknown after a functional reset (Known gaps)
    * - Sliced registers more than 2 um from their sites
      - 0
      - 0 of 2,586 (largest 0.000 um)
@@ -310,8 +310,10 @@ Known gaps
   with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
 - The SRAM has a typical view only, so its timing and power are
   estimates, and sign-off puts a 10% derate on it.
-- Run 026's hold margins at the ports at FF are below release 1.1's
-  (inputs 18.7 ps against 22.0 ps, outputs 42.5 ps in the Liberty check and
-  54.8 ps in sign-off against 43.9 ps and 56.3 ps), and its clock skew at
-  SS over the registers and SRAM clock pins is 103.6 ps against the
-  specification's 80 ps. Allow for both when you balance your tree.
+- Run 028's hold slack inside the block at FF is +0.9 ps, under the
+  specification's aim of 6 ps, at data inputs of SRAM bank A3: time the
+  block flat at FF when you close hold at the top level.
+- In run 028, chains 0 and 2 end at flops whose synchronous reset waits
+  for their enable, so ``scan_out[0]`` and ``scan_out[2]`` are unknown after
+  a functional reset until the chains are shifted. Do not compare them
+  after reset.

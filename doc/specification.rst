@@ -663,6 +663,12 @@ inputs in the views' Liberty check and +56.3 ps at the outputs at
 sign-off. The hold ECO aims at 17 ps on paths from inputs and 57 ps on
 paths to outputs in its own timing, which read 10.8 ps and 3.4 ps below
 those checks on run 026's database; every other endpoint it takes to 11 ps.
+The hold ECO times the nets that its new cells change on wires estimated
+from the placement. When hold at FF is still under zero after it, the eco
+stage runs it a second time on its own routed database and extraction,
+with port targets of 13 ps and 55 ps, since that pass reads every net it
+does not change as extracted (run 028: -5.58 ps after the first pass,
++0.90 ps after the second).
 
 RTL freeze
 ----------

@@ -36,6 +36,11 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 025   31a52df  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 026   6e0c7fa  2       GDS, release         +5.6      0         +7.9       0         0      33,162.6 um2 die
 027   6e0c7fa  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+028   09e40bb  2       GDS, sign-off        +5.2      0         +0.9       0         0      33,162.6 um2 die
+029   931105b  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+030   9852d51  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+031   84f0e03  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+032   dafcf53  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -133,3 +138,16 @@ failed, so release 1.1 stays the current release.
 Run 027 is the CI flow on a clean clone of commit 6e0c7fa, the record commit of run 026:
 everything of run 025 passes again, in 968 s, while run 026's own checks and bad-input tests
 shared the machine.
+
+Run 028 is the second closure at 833 ps (``028_release_run.rst``), in one clean clone that
+followed main from ff2b7ae to 84f0e03, with its views committed at 09e40bb and each grade
+signed off with ``--record`` there (SIGNOFF PASS for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each). Its row gives sign-off's setup at 1.2 GHz;
+at 1.125 GHz it is +61.2 ps. It closes run 026's clock skew (67.5 ps at SS), port hold and
+scan link (40.8 um), and misses the hold-buffer bound (3,092 against 2,800), the hold aim of
++6 ps and the four-state check of the netlist, so release 1.1 stays the current release.
+
+Runs 029 to 031 are the CI flow on clean clones of 931105b, 9852d51 and 84f0e03, while run
+028 shared the machine: everything of run 027 passes, in 906 s, 1,056 s and 1,367 s. Run 032
+is the CI flow on a clean clone of dafcf53, the stitch's fix after run 028: everything of run 031
+passes again, in 1,257 s, while run 028's sign-off shared the machine.
+

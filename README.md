@@ -8,9 +8,9 @@ the bins on a 128-bit AXI4-Stream. It is hardened as one flat ASAP7 block,
 `jute_rsg`, with ten 256x64 SRAMs, and signed off on one layout at two
 speed grades: 1.125 GHz and 1.2 GHz.
 
-![Routed layout of run 026](runs/026_final.png)
+![Routed layout of run 028](runs/028_final.png)
 
-The routed design of run 026, closed at 1.2 GHz: the twiddle stores and buffer A
+The routed design of run 028, closed at 1.2 GHz: the twiddle stores and buffer A
 along the north edge, buffer B along the south edge, both in facing pairs
 with the channels between them kept free of logic, the engine with its
 sliced lane and butterfly registers in the centre band, the s_axis pins on
@@ -28,75 +28,82 @@ RTL freeze section and run 008).
 
 ## Targets and results
 
-**Run 026 signs the block off at both speed grades** on one layout:
-`signoff run --release` ended SIGNOFF PASS for `jute_rsg` at 1.125 GHz and
-for `jute_rsg_1200` at 1.2 GHz, in modes func and shift, with 30 checks
-passed in each and frozen, antenna, levels and faults not applicable.
-`signoff/pending` is empty. It meets setup at 1.2 GHz with no RTL change.
-It misses three targets of its plan, all measured by the project's own
-scripts: the clock skew at SS with the SRAM clock pins (103.6 ps against
-80 ps), the clock schedule check, which applies the same skew rule, and
-hold at the ports at or above release 1.1's (inputs 18.7 ps against
-22.0 ps, outputs 54.8 ps against 56.3 ps). So **release 1.1 stays the
-current release**, and run 026 is release 1.2's signed-off candidate: the
-Release 1.2 section says what it changed, what it met and what it missed.
-Runs are described in `runs/`.
+**Release 1.1 (a04905d) stays the current release.** Release 1.2, one
+layout signed off at 1.125 GHz and at 1.2 GHz, has two candidates, and each
+misses targets of its plan:
 
-| Target | Limit | Run 026 at 1.2 GHz | Run 026 at 1.125 GHz | Release 1.1, run 020 (1.125 GHz) |
+- **Run 026** (`runs/026_release_run.rst`) signed off both grades with
+  `--release` and missed the clock skew at SS with the SRAM pins
+  (103.6 ps against 80 ps), the clock schedule check, port hold at or above
+  release 1.1's, and a bound on the scan links (199.9 um).
+- **Run 028** (`runs/028_release_run.rst`) fixes those four at their
+  causes and is signed off at both grades with `--record`: SIGNOFF PASS for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each.
+  It misses three other targets: **hold buffers**, 3,092 against at
+  most 2,800; **hold at FF inside the block**, +0.9 ps against the aim of
+  +6 ps; and the **four-state check of the netlist**, where chains 0 and 2
+  end at a flop whose reset waits for its enable, so `scan_out[0]` and
+  `scan_out[2]` are unknown after reset. The scan stitch is fixed since
+  (commit dafcf53), but no layout has been built with the fix.
+
+The Release 1.2 section says what each run changed, met and missed.
+`signoff/pending` is empty. Runs are described in `runs/`.
+
+| Target | Limit | Run 028 at 1.2 GHz | Run 028 at 1.125 GHz | Release 1.1, run 020 (1.125 GHz) |
 |---|---|---|---|---|
-| Sign-off with `--release`, func and shift | SIGNOFF PASS | PASS, 30 passed | PASS, 30 passed | PASS, 30 passed |
-| Setup at SS, mode func | 0 ps | +5.6 ps (butterfly, stage1_right_read to stage2_x2) | +61.6 ps | +4.5 ps |
-| Setup at SS, mode shift (10 ns) | 0 ps | +6.16 ns | +6.16 ns | +6.48 ns |
-| Hold at FF inside the block, both modes | +6 ps | +7.9 ps | +7.9 ps | +7.9 ps |
-| Hold at FF at the ports | at or above 1.1's | **missed**: inputs +18.7 ps (`scan_in[11]`; functional inputs +20.7 ps, `s_axis_tdata[31]`), outputs +54.8 ps | the same | inputs +22.0 ps, outputs +56.3 ps |
-| Clock insertion / skew at SS, own script (SRAM pins included) | 350 / 80 ps | **skew missed**: 317.1 / 103.6 ps (SRAM pins 213.5 to 228.7 ps, write registers up to 317.1 ps) | the same | 302.4 / 71.5 ps |
-| Clock insertion / skew at FF, own script | 350 / 80 ps | 218.9 / 64.8 ps | the same | 221.7 / 53.3 ps |
-| Clock schedule, own check (`make clock-schedule`) | the specification's rules | **fails** on the skew rule at SS | the same | passes |
-| Clock-pin slew at TT, own script | 60 ps | 52.1 ps, 0 of 9,033 pins over | the same | 44.8 ps |
-| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 255 / 68.5 / 35.0 ps; port skew 40.2 ps (limit 41.65) | the same; port skew limit 44.45 ps | 252 / 50.2 / 41.3 ps |
-| Static IR drop per rail, at the grade's workload power | 2.5% (17.5 mV) | VDD 1.61%, VSS 1.59% | VDD 1.51%, VSS 1.49% | VDD 2.04%, VSS 1.41% (SRAMs counted twice) |
-| Power at TT, workload run | none | 66.70 mW | 62.59 mW | 92.24 mW as recorded; 62.24 mW like for like |
-| Standard-cell power (total less the ten SRAMs) | 1.125 GHz: 32.0 mW | 32.88 mW | 30.82 mW | 30.47 mW |
-| Placed standard cells | at most 85,000 | 82,640, 11,005 um2 | the same | 80,562, 10,836 um2 |
-| Flavour shares of the cells | SLVT at most 28% | LVT 46.5%, RVT 52.3%, SLVT 1.21% | the same | SLVT 1.88% |
-| Hold buffers, all three repairs | at most 2,800 | 2,532 (2,189 tree stage, 210 global route, 133 ECO) | the same | 2,489 |
+| Sign-off, func and shift | SIGNOFF PASS | PASS with `--record`, 29 passed | PASS with `--record`, 29 passed | PASS with `--release`, 30 passed |
+| Setup at SS, mode func | 0 ps | +5.2 ps (butterfly, stage1_operand to stage2_zero_partial) | +61.2 ps | +4.5 ps |
+| Setup at SS, mode shift (10 ns) | 0 ps | +6.06 ns | the same | +6.48 ns |
+| Hold at FF inside the block, both modes | +6 ps | **missed**: +0.9 ps (bank A3 data input) | the same | +7.9 ps |
+| Hold at FF at the ports | at or above 1.1's | inputs +24.1 ps (`scan_in[5]`; functional inputs +26.6 ps, `s_axis_tlast`), outputs +57.5 ps (`m_axis_tdata[40]`, sign-off) | the same | inputs +22.0 ps, outputs +56.3 ps |
+| Clock insertion / skew at SS, own script (SRAM pins included) | 350 / 80 ps | 309.0 / 67.5 ps (SRAM pins 249.1 to 252.9 ps) | the same | 302.4 / 71.5 ps |
+| Clock insertion / skew at FF, own script | 350 / 80 ps | 215.5 / 50.9 ps | the same | 221.7 / 53.3 ps |
+| Clock schedule, own check (`make clock-schedule`) | the specification's rules | passes | the same | passes |
+| Clock-pin slew at TT, own script | 60 ps | 53.5 ps, 0 of 9,033 pins over | the same | 44.8 ps |
+| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 251 / 63.2 / 53.5 ps; port skew 36.4 ps (limit 41.65) | the same; port skew limit 44.45 ps | 252 / 50.2 / 41.3 ps |
+| Static IR drop per rail, at the grade's workload power | 2.5% (17.5 mV) | VDD 1.93%, VSS 1.84% | VDD 1.81%, VSS 1.72% | VDD 2.04%, VSS 1.41% (SRAMs counted twice) |
+| Power at TT, workload run | none | 67.01 mW | 62.88 mW | 92.24 mW as recorded; 62.24 mW like for like |
+| Standard-cell power (total less the ten SRAMs) | 1.125 GHz: 32.0 mW | 33.19 mW | 31.11 mW | 30.47 mW |
+| Placed standard cells | at most 85,000 | 83,257, 11,055 um2 | the same | 80,562, 10,836 um2 |
+| Flavour shares of the cells | SLVT at most 28% | LVT 46.9%, RVT 51.7%, SLVT 1.40% | the same | SLVT 1.88% |
+| Hold buffers, all three repairs | at most 2,800 | **missed**: 3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes) | the same | 2,489 |
 | Sliced registers | within 2 um of their sites | all 2,586 at their sites | the same | all at their sites |
-| Scan shift through 16 chains; four-state check | pass | pass; pass | the same | pass; pass |
+| Scan shift through 16 chains; four-state check | pass | pass; **four-state fails on the netlist** (`scan_out[0]`, `scan_out[2]` unknown after reset; the RTL passes) | the same | pass; pass |
+| Longest scan link | bounded in the order | 40.8 um (bound 40 um) | the same | crossed the die |
 | Throughput, M = 1,620 | 8,000 cycles | 6,139 cycles | 6,139 cycles | 6,139 cycles |
 | Coverage; mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% lines, 99.4% branches; 30 of 30, 19 of 20 | the same | the same |
-| DRC, routing, LVS | clean | clean | clean | clean |
-| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.5% of the core used | the same | 33,162.6 um2 |
+| DRC, routing, LVS | clean | clean | the same | clean |
+| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.7% of the core used | the same | 33,162.6 um2 |
 
-Every run 026 figure is from its release sign-off and its own checks at
-commit 6e0c7fa, except the port hold at the inputs, which is the Liberty check
-of `make views` in sign-off timing. The power of release 1.1 is restated
-like for like in the Release 1.2 section.
+Every run 028 figure is from its sign-off with `--record` and its own
+checks at commit 09e40bb (the flow at 84f0e03), except the port hold at the
+inputs, which is the Liberty check of `make views` in sign-off timing. The
+power of release 1.1 is restated like for like in the Release 1.2 section.
 
 ## Release 1.2
 
-Run 026 closes release 1.1's design at 1.2 GHz (833 ps) and signs the one
-layout off at two speed grades: `jute_rsg` at 1.125 GHz (889 ps) against
-the specification's limits, and `jute_rsg_1200` at 1.2 GHz, whose locked
-limits differ only in the period (`signoff/jute_rsg_1200.toml`, with its
-func constraints `constraints/jute_rsg_1200_func.sdc` and the workload at
-0.833 ns). The RTL, the outline, the pins and their order, the SRAMs and
-their places, the power grid, the 16 chains with their ports and lengths,
-the clock schedule's rules and scan shift at 100 MHz are release 1.1's.
-Placement, the clock tree, the chain order, routing, the ECO stages and the
-views are new. Run 026 (`runs/026_release_run.rst`) ran in one clean clone
-with build/ linked to an empty folder and 8 threads for the flow. Its last
-steps were the sign-off of both grades with `--record` at commit ec36edf,
-which adds the views, and `make release NUM_CORES=8 SIGNOFF_CORES=7
-SIGNOFF_JOBS=2` at commit 6e0c7fa, which adds the recorded
-`runs/signoff.csv`, with no flow stage rerun between them. Both grades ended **SIGNOFF PASS with
-`--release`**, 30 checks passed each (`lock` 3 of 3, `rebuilt` 7 of 7,
-`record` 16 of 16). Three of the plan's targets are missed (below), so
-release 1.1 stays the current release and run 026 is release 1.2's
-candidate.
+Runs 026 and 028 close release 1.1's design at 1.2 GHz (833 ps) and sign
+one layout off at two speed grades: `jute_rsg` at 1.125 GHz (889 ps)
+against the specification's limits, and `jute_rsg_1200` at 1.2 GHz, whose
+locked limits differ only in the period (`signoff/jute_rsg_1200.toml`, with
+its func constraints `constraints/jute_rsg_1200_func.sdc` and the workload
+at 0.833 ns). The RTL, the outline, the pins and their order, the SRAMs
+and their places, the power grid, the 16 chains with their ports and
+lengths, the clock schedule's rules and scan shift at 100 MHz are release
+1.1's. Placement, the clock tree, the chain order, routing, the ECO stages
+and the views are new.
+
+Run 026 (`runs/026_release_run.rst`) ended SIGNOFF PASS with `--release`
+for both grades, 30 checks passed each, and missed four of the plan's own
+targets (below). Run 028 (`runs/028_release_run.rst`) ran in one clean
+clone with build/ linked to an empty folder and 8 threads for the flow,
+following main from ff2b7ae to 84f0e03; its views are committed at 09e40bb,
+and each grade was then signed off with `--record` (SIGNOFF PASS for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each). No
+`make release` was run for it, since it misses targets of its own.
 
 ### How 1.2 GHz was closed
 
-Run 024 (`runs/024_period_833_classes.rst`) timed release 1.1's layout at
+This is run 026's closure; run 028 kept it and changed what the next
+section says. Run 024 (`runs/024_period_833_classes.rst`) timed release 1.1's layout at
 833 ps: 1,212 endpoints missed by up to 51.5 ps, most in the butterfly
 (422) and the multiplier lanes (360), with a third to a half of the cells
 on the worst paths still RVT. The fixes, all in one run:
@@ -128,8 +135,52 @@ on the worst paths still RVT. The fixes, all in one run:
 - The slew stage leaves a pin between its 300 ps aim and the library's
   320 ps when its driver is already SLVT (10 pins in run 026).
 
-One attempt reached 1.2 GHz, so `signoff/pending` has no row for
-`jute_rsg_1200`.
+Both closures (runs 026 and 028) reached 1.2 GHz, so `signoff/pending`
+has no row for `jute_rsg_1200`.
+
+### Second closure: run 028
+
+Run 028 (`runs/028_release_run.rst`) fixes run 026's three misses at their
+causes and builds the whole layout again, in one clean clone with build/
+linked to an empty folder and 8 threads for the flow:
+
+- **SRAM clock pins trimmed on the extraction.** Routed, run 026's SRAM
+  branch came 35 to 42 ps earlier than the tree stage's estimate and the
+  register leaves about 20 ps earlier. The hold ECO now reads the extracted
+  arrivals before any clock net changes and puts as many BUFx12f in front
+  of each early SRAM buffer as bring its pin within 68 ps of the latest
+  register (`flow/lib/clock_eco.tcl`): 15 buffers in run 028.
+- **Leaves stay near their registers.** A leaf buffer in an SRAM channel
+  whose registers lie nearer the channel's middle height than its end
+  stands there, not 40 um away beyond the channel's end; far groups of a
+  leaf's registers get copies of the leaf buffer at the same depth at the
+  tree stage, before the schedule measures (3 copies), so the hold ECO has
+  none to split.
+- **Port hold targets** of the hold ECO: 17 ps from inputs and 57 ps to
+  outputs in its own timing (11 ps before), from run 026's offsets to the
+  views' check and to sign-off.
+- **Scan chains end in their own strip.** Each chain's end flop is the
+  synchronous-reset flop of its own placement strip nearest its scan_out
+  port, and the order's last pass moves the flop whose three new links are
+  shortest. The stitch now holds only the net from the scan_out buffer to
+  the port: it had held the end flop's functional output net, which stopped
+  the tree stage's repair once an end flop sat on a failing path.
+- **A second hold pass.** The first pass times the nets that its new cells
+  change on wires estimated from the placement; the SRAM trim's trunk net
+  kept its extracted parasitics without the new buffer's pin, so the pass
+  saw the trim as free at the SRAM inputs, and extracted, eight SRAM data
+  inputs read -5.58 ps at FF. When hold stays under zero, the eco stage now
+  runs the same script again on the first pass's routed database and
+  extraction (`hold2/`), with port targets of 13 and 55 ps. It took hold
+  from -5.58 to +0.90 ps in the flow's timing, short of its 11 ps aim at
+  the data inputs of bank A3.
+
+Run 028's hold buffers (3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes)) passed the bound of 2,800: the tree
+stage and global route added 2,626 against run 026's 2,399, and the two
+ECO passes 466 against 133, most of them at SRAM data inputs after the
+trim and on the port paths. Its scan stitch took two flops whose reset
+waits for their enable (`$_SDFFCE_`) as chain ends, which the four-state
+check of the netlist caught. Both are open; the stitch is fixed since.
 
 ### Power of both grades, SRAMs corrected
 
@@ -141,45 +192,65 @@ SRAM. The corrected limits add nothing, and the Liberty figure covers the
 specification's 3 mW. Release 1.1's power, like for like, is 62.24 mW, of
 which 30.47 mW are the standard cells.
 
-| Power at TT, workload run (sign-off) | Run 026 at 1.2 GHz | Run 026 at 1.125 GHz | Release 1.1, like for like |
+| Power at TT, workload run (sign-off) | Run 028 at 1.2 GHz | Run 028 at 1.125 GHz | Release 1.1, like for like |
 |---|---|---|---|
-| Total | 66.70 mW | 62.59 mW | 62.24 mW |
+| Total | 67.01 mW | 62.88 mW | 62.24 mW |
 | SRAMs (ten, Liberty) | 33.82 mW | 31.77 mW | 31.77 mW |
-| Standard cells (total less SRAMs) | 32.88 mW | 30.82 mW | 30.47 mW |
-| of which clock | 8.32 mW | 7.80 mW | 7.82 mW |
+| Standard cells (total less SRAMs) | 33.19 mW | 31.11 mW | 30.47 mW |
+| of which clock | 8.54 mW | 8.01 mW | 7.82 mW |
 | of which sequential | 11.66 mW | 10.93 mW | 10.95 mW |
-| of which combinational | 12.90 mW | 12.09 mW | 11.69 mW |
+| of which combinational | 12.98 mW | 12.17 mW | 11.69 mW |
 | Leakage (SRAMs included) | 1.39 mW | 1.39 mW | 1.38 mW |
 
-The 1.125 GHz grade meets its 32.0 mW (30.82 mW, 1.1% over release 1.1).
-The 1.2 GHz grade's workload runs at 0.833 ns (`[power] workload` of its
-configuration), and its IR drop is checked at that power.
+The 1.125 GHz grade meets its 32.0 mW (31.11 mW, 2.1% over release 1.1's 30.47 mW like for like). Run 026 had 62.59 mW at 1.125 GHz, of
+which 30.82 mW were standard cells. The 1.2 GHz grade's workload runs at
+0.833 ns (`[power] workload` of its configuration), and its IR drop is
+checked at that power.
 
 ### Missed and open in release 1.2
 
-Missed targets, all measured on run 026's database by the project's own
-scripts:
+Run 026's misses, each measured on its database by the project's own
+scripts, and what run 028 read in their place:
 
-- **Clock skew at SS with the SRAM pins: 103.6 ps against 80 ps**
-  (`make clock-ss`). At FF it is 64.8 ps. The tree stage built the
-  schedule to 68.3 ps on estimated wires, but routed and extracted, the
-  SRAM branch came 27 to 42 ps earlier (213.5 to 228.7 ps at SS), and the
-  leaf split of the hold ECO put the write registers of bank B2 and B3 at
-  up to 317.1 ps, one buffer later. The clock schedule check on the routed
-  database (`make clock-schedule`) fails on the same skew rule. Sign-off's
-  own clocks check, which has no such bar, passes.
-- **Port hold at FF below release 1.1's**: inputs +18.7 ps at `scan_in[11]`
-  in mode func and +20.7 ps at the functional inputs (`s_axis_tdata[31]`),
-  against +22.0 ps; outputs +54.8 ps at `m_axis_tdata[61]`, against
-  +56.3 ps. The m_axis registers' clocks sit 34 ps before the mean at SS,
-  which the 833 ps closure of the m_axis_tready paths favoured, and the
-  hold ECO aims at 11 ps at the ports in the flow's timing. Both are still
-  positive.
-- **Scan link length.** The order now moves flops off links over 40 um
-  (64 moved), but the longest link is 199.9 um: it ends at a chain's end
-  flop, which the order keeps, and no flop of that chain lies nearer. The
-  tree stage's slew guard buffered the end links whose slew passed the
-  limit (one, into `u_shaper/m_axis_tdata[1]`).
+- **Clock skew at SS with the SRAM pins: 103.6 ps against 80 ps** in run
+  026 (`make clock-ss`), and the clock schedule check failed on the same
+  rule: routed, its SRAM branch came 27 to 42 ps earlier than the tree
+  stage's estimate, and the hold ECO's leaf split put the write registers
+  of banks B2 and B3 at up to 317.1 ps. **Run 028: 67.5 ps at SS and
+  50.9 ps at FF; the schedule check passes.**
+- **Port hold at FF below release 1.1's** in run 026: inputs +18.7 ps
+  (`scan_in[11]`) against +22.0 ps, outputs +54.8 ps against +56.3 ps.
+  **Run 028: inputs +24.1 ps (`scan_in[5]`; functional +26.6 ps at `s_axis_tlast`), outputs
+  +57.5 ps (`m_axis_tdata[40]`, sign-off).**
+- **Scan link length** in run 026: 199.9 um, into a chain's end flop in
+  another part of the core. **Run 028: 40.8 um** (bound 40 um, one link of
+  40.8 um left; `scan order:` lines of the tree stage's log).
+
+Missed by run 028, and open:
+
+- **Hold buffers: 3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes), against at most 2,800.** The tree stage
+  and global route added 2,626 (run 026: 2,399) and the two hold ECO passes
+  466 (run 026: 133), with 1,659 of all 3,092 at SRAM data inputs and 840 on scan links. The SRAM trim moved the SRAM pins
+  14 to 29 ps later at SS (to 249.1 to 252.9 ps, still before the tree
+  stage's schedule of 255.4 to 270.8 ps on estimated wires), but the first
+  pass timed the trim as free (stale parasitics of the trunk net), so the
+  second pass had 269 endpoints under 11 ps to repair.
+- **Hold at FF inside the block: +0.9 ps against the aim of +6 ps**
+  (sign-off's limit is 0). The second pass aimed at 11 ps and reached
+  +0.90 ps in its own timing at `u_buffer.u_bank_a3/u_macro/wd_in[49]`.
+- **Four-state check of the netlist fails** (`make four-state`): chains 0
+  and 2 end at `u_packet/load_store` and
+  `u_engine/u_butterfly/stage1_later_operand[128]`, flops of kind
+  `$_SDFFCE_` whose synchronous reset waits for their enable, so
+  `scan_out[0]` and `scan_out[2]` are unknown after reset. The RTL passes.
+  The stitch now takes only `$_SDFF_` and `$_SDFFE_` flops (commit
+  dafcf53, after run 028); on run 026's global placement its longest
+  stitched link is then 92.8 um.
+
+The next closure should schedule the SRAM pins at the tree stage where the
+routed branch lands (the routed offsets of runs 026 and 028 are in their
+records), so that the hold ECO adds no SRAM delay and its repair sees no
+stale wire, and rebuild from global placement with the fixed stitch.
 
 Closed in release 1.2, beside the closure above:
 
@@ -200,34 +271,38 @@ Closed in release 1.2, beside the closure above:
 - CI passes again with the corrected lock (run 025).
 
 Open, carried from release 1.1: the low-PAPR ROM placeholder, the cell
-count against the early estimate (82,640 now), the surviving control
+count against the early estimate (83,257 now), the surviving control
 mutant, the word counter's unused outputs, and the `duplicates` rows listed
-there. `duplicates` finds four new pairs in release 1.2's changes: the
-clock buffer insertion of `flow/lib/clock_eco.tcl` and the schedule's buffer
-procedure in `flow/lib/post_cts.tcl` (the same shape), the clock-sink loop
-that `flow/lib/clock_eco.tcl` shares with `flow/lib/clock_schedule.tcl`, the
+there. `duplicates` finds these pairs in release 1.2's changes: the clock
+buffer insertion of `flow/lib/clock_eco.tcl` and the schedule's buffer
+procedure in `flow/lib/post_cts.tcl` (the same shape), the leaf copy of
+`clock_eco_split_leaves` and `clock_eco_buffer` in `flow/lib/clock_eco.tcl`
+(the same lines, with another input net), the clock-sink loop that
+`flow/lib/clock_eco.tcl` shares with `flow/lib/clock_schedule.tcl`, the
 absolute-path cases of the two bad-input tests (the same shape), and the
 `fail` and `env_or` procedures that `scripts/setup_classes.tcl` shares with
 `scripts/hold_buffers.tcl` (marked boilerplate). They are left as they are:
-the first two are inputs of flow stages that run 026 was built with.
+`flow/lib/clock_eco.tcl` is an input of the tree stage that run 028 was
+built with.
 
 No `tool:` rows: the locked limits were not found to misstate the
 requirements, and `signoff/pending` is empty.
 
-### Views and checksums of run 026
+### Views and checksums of run 028
 
-The views under `release/` are run 026's; sign-off compares them for both
-grades (`rebuilt`, 7 of 7 each). Only the functional constraints differ
-between the grades: `release/jute_rsg_func.sdc` at 889 ps and
-`release/jute_rsg_1200_func.sdc` at 833 ps. The chain list is new: the 16
-chains, their ports and lengths are release 1.1's, but the order of the
-flops is not. The abstract and the slice report are unchanged.
+The views under `release/` are run 028's (commit 09e40bb); sign-off
+compares them for both grades (`rebuilt`, 7 of 7 each). Only the functional
+constraints differ between the grades: `release/jute_rsg_func.sdc` at
+889 ps and `release/jute_rsg_1200_func.sdc` at 833 ps. The chain list is
+new: the 16 chains, their ports and lengths are release 1.1's, but their
+end flops and the order of the flops are not. The abstract and the slice
+report are unchanged. Run 026's views stand at commit ec36edf.
 
-| View | File in `build/views/` | SHA-256 (run 026) |
+| View | File in `build/views/` | SHA-256 (run 028) |
 |---|---|---|
-| Layout (dates set to zero) | `jute_rsg.gds` | `6a21d58223ec0efefff9ca9610ebfc8f271279a265a4263830fbe47bd19242bc` |
-| Netlist | `jute_rsg.v` | `f0e21ba34c68167a131a80448a03de85e723b5f237bbf43de38d5003d68ae966` |
-| Parasitics, SS and FF (one extraction) | `jute_rsg_ss.spef`, `jute_rsg_ff.spef` | `c23f43e022950988c005400c2264147059d455aab3d28b9892d05697b14f805b` |
+| Layout (dates set to zero) | `jute_rsg.gds` | `7b2fade81c521d31ac5ed67c027a89d961ea0f6a17fb15ce659339d24112eb02` |
+| Netlist | `jute_rsg.v` | `513a728f0091bd98f9c80d208d8feb49f33d8a2b63bfe1abc03d6d76b786867e` |
+| Parasitics, SS and FF (one extraction) | `jute_rsg_ss.spef`, `jute_rsg_ff.spef` | `18dcce9ba3cb5d81359f1dd232ac776be305f0c0613bb94ef60a4955ad9cb37e` |
 
 ### Rebuilding releases 1.1 and 1.0
 
@@ -490,6 +565,6 @@ OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: what the top level must provide, and how it uses
   each view.
-- `release/`: the committed hand-off views of release 1.1 (release 1.0's stand at commit 4a4e286).
+- `release/`: the committed hand-off views of run 028, release 1.2's second candidate (release 1.1's stand at commit a04905d, release 1.0's at 4a4e286).
 - `runs/`: the run table and the records of the runs that decided something.
 - `signoff/pending`: every sign-off miss with its figure and cause.
