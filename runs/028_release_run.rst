@@ -314,9 +314,10 @@ The sign-off verdicts pass, but run 028 misses three of the plan's own
 targets: hold buffers (3,092 against 2,800), hold at FF inside the block
 (+0.9 ps against the aim of +6 ps) and the four-state check of the netlist.
 So no ``make release`` was run, and release 1.1 stays the current release.
-Not run for run 028: ``make views-bad``, ``make excerpts-bad`` and
-``make hold-buffers-bad`` on its database, and the rebuild of releases 1.1
-and 1.0 in a clone without the lock. The excerpts are
+After the record runs, on the same database at 09e40bb: ``make views-bad``
+caught 9 of 9 broken inputs, ``make excerpts-bad`` 7 of 7 and ``make
+hold-buffers-bad`` passed its 3 cases. Not run for run 028: the rebuild of
+releases 1.1 and 1.0 in a clone without the lock. The excerpts are
 ``excerpts/028_*.txt`` (``make excerpts RUN=028 COMMIT=09e40bb``; the
 1.2 GHz setup path and the hold-buffer census copied from their reports),
 and the picture is ``028_final.png``.
