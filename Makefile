@@ -63,6 +63,15 @@ four-state:
 	bash tests/four_state/run.sh RTL
 	bash tests/four_state/run.sh $(FLOW_RESULTS)/6_final.odb
 
+# Four-state check of the netlist stitched at global placement, and the chain ends there
+# with the stitch's choice of end on a bad input
+.PHONY: four-state-place scan-ends-bad
+four-state-place: global_place
+	bash tests/four_state/run.sh $(FLOW_RESULTS)/3_3_place_gp.odb
+
+scan-ends-bad: global_place
+	SCAN_ENDS_DB=$(FLOW_RESULTS)/3_3_place_gp.odb bash tests/scan_ends_bad.sh
+
 scan-shift:
 	bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/scan_chains_cts.txt
 
@@ -139,7 +148,7 @@ slew-guard-bad: global_place
 	GUARD_DB=$(FLOW_RESULTS)/3_3_place_gp.odb bash tests/slew_guard_bad.sh
 
 # Everything CI runs
-ci: model bench mutants coverage early check-floorplan slew-guard-bad
+ci: model bench mutants coverage early check-floorplan slew-guard-bad scan-ends-bad four-state-place
 
 # Full sign-off: the flow to GDS and the hand-off views, signoff's every check in both modes,
 # then the own checks. The views come first, since sign-off compares the committed ones under

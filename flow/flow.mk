@@ -33,7 +33,8 @@ SYNTH_INPUTS = $(wildcard $(PROJECT_DIR)/rtl/* $(PROJECT_DIR)/design.json $(PROJ
   $(FLOW_DIR)/config.mk $(FLOW_DIR)/lib/map_memories.tcl
 FLOORPLAN_INPUTS = $(addprefix $(FLOW_DIR)/lib/,setup.tcl floorplan.tcl macros.tcl pins.tcl taps.tcl power.tcl \
   supply_check.tcl) $(wildcard $(FLOW_DIR)/outline.mk $(FLOW_DIR)/scripts/scan_replace.tcl)
-GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl) \
+GLOBAL_PLACE_INPUTS = $(wildcard $(FLOW_DIR)/scripts/slice_registers.tcl $(FLOW_DIR)/scripts/scan_stitch.tcl \
+  $(FLOW_DIR)/scripts/scan_ends.tcl) \
   $(FLOW_DIR)/lib/global_place.tcl
 CTS_INPUTS = $(addprefix $(FLOW_DIR)/lib/,clock.tcl post_cts.tcl clock_schedule.tcl scan_order.tcl vt_lift.tcl \
   slew_violators.tcl clock_eco.tcl)

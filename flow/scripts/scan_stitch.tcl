@@ -57,39 +57,26 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   incr first $length
 }
 
-# Reserve a flop with a synchronous reset to end each chain
-# scan_out is then known after a functional reset, with no gate between a
-# port and a port. Synthesis names such flops $_SDFF_ (reset only) and $_SDFFE_
-# (reset over the enable); a $_SDFFCE_ flop resets only while its enable is high,
-# so it can stay unknown after a reset and is not taken (run 028 took two). Each
-# chain takes the one of its own strip nearest its scan_out port: taken from
-# the whole core, as release 1.1 did, the end flop lay up to 200 um from the
-# rest of its chain. A strip without one takes the nearest of a neighbour's
-# and gives that strip its own flop nearest the one taken, so that the
-# chains keep their lengths.
-proc scan_end_candidate {members port_box} {
-  set best -1
-  set best_distance 0
-  set index 0
-  foreach member $members {
-    if {[regexp {\$_SDFFE?_} [[lindex $member 2] getName]]} {
-      set distance [expr {abs([lindex $member 0] - [$port_box xMin]) + abs([lindex $member 1] - [$port_box yMin])}]
-      if {$best < 0 || $distance < $best_distance} {
-        set best $index
-        set best_distance $distance
-      }
-    }
-    incr index
-  }
-  return [list $best $best_distance]
-}
+# Reserve a register that a functional reset sets to end each chain
+# scan_out is then known after a functional reset, with no gate between a port and a port.
+# scan_ends.tcl finds the registers that a unit reset register of reset_sync sets. Each
+# chain takes the one of its own strip nearest its scan_out port, so that its end lies
+# beside the rest of its chain. A strip without one takes the nearest of a neighbour's
+# and gives that strip its own flop nearest the one taken, so that the chains keep their
+# lengths.
+source [file join [file dirname [info script]] scan_ends.tcl]
+set reset_set [scan_ends_reset_set $block]
+puts "scan_stitch: [dict get $::scan_ends_counts reset] of [dict get $::scan_ends_counts registers]\
+  registers are set by the unit reset registers\
+  ([join [dict get $::scan_ends_counts unit_names] {, }]);\
+  [dict get $::scan_ends_counts constant] more are constant without them and are not taken"
 set end_flops [dict create]
 set borrowed 0
 for {set strip 0} {$strip < $chain_count} {incr strip} {
   set chain [lindex $strip_chains $strip]
   set port_box [[lindex $scan_outputs $chain] getBBox]
   set members [lindex $strips $strip]
-  lassign [scan_end_candidate $members $port_box] best best_distance
+  lassign [scan_end_candidate $members $port_box $reset_set] best best_distance
   if {$best >= 0} {
     dict set end_flops $chain [lindex $members $best]
     lset strips $strip [lreplace $members $best $best]
@@ -98,7 +85,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   set donor -1
   foreach other [list [expr {$strip - 1}] [expr {$strip + 1}]] {
     if {$other < 0 || $other >= $chain_count} continue
-    lassign [scan_end_candidate [lindex $strips $other] $port_box] index distance
+    lassign [scan_end_candidate [lindex $strips $other] $port_box $reset_set] index distance
     if {$index >= 0 && ($donor < 0 || $distance < $donor_distance)} {
       set donor $other
       set donor_index $index
@@ -106,7 +93,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
     }
   }
   if {$donor < 0} {
-    error "scan_stitch: no flop with a synchronous reset in strip $strip or beside it to end chain $chain"
+    error "scan_stitch: no register set by a unit reset in strip $strip or beside it to end chain $chain"
   }
   set donor_members [lindex $strips $donor]
   set end [lindex $donor_members $donor_index]
@@ -128,7 +115,7 @@ for {set strip 0} {$strip < $chain_count} {incr strip} {
   dict set end_flops $chain $end
   incr borrowed
 }
-puts "scan_stitch: each chain ends at a flop with a synchronous reset in its own strip,\
+puts "scan_stitch: each chain ends at a register set by a unit reset in its own strip,\
   [expr {$chain_count - $borrowed}] of $chain_count without a trade with a neighbour"
 
 # Walk each strip
