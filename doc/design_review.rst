@@ -292,8 +292,9 @@ Findings
        pipeline, so the engine goes idle and takes pilot 3 while the queue
        holds four more.
      - Minor (documentation)
-     - Rule 2 now gives seven as the bound and says that it needs a pilot
-       of 6 or 12 bins behind the one on m_axis. The RTL is unchanged.
+     - Rule 2 gives seven as the bound and says when a later pilot enters
+       the shaper whole while m_axis is stalled: a 6-bin pilot behind two
+       beats, or a 6- or 12-bin pilot behind one. The RTL is unchanged.
      - None. The testbench is locked for release 1.2 and does not check the
        bound, so a bench check of it is an open item.
 

@@ -121,23 +121,33 @@ Packet errors
 A packet with an error is consumed up to and including its tlast word
 and then dropped. ``stat_error`` pulses high for one cycle with
 ``stat_error_code``, no later than 8 cycles after the word at which the
-error is found. For an oversized packet that word is the expected last
-word.
+error is found, as the table gives.
 
-====  ==================================================================================
-Code  Error
-====  ==================================================================================
-1     Unknown packet type
-2     Length M not in the supported set (request or twiddle load)
-3     Truncated: tlast arrives before the packet's expected last word
-4     Oversized: no tlast on the expected last word; the words up to tlast are dropped
-5     Table group of 30 or more for M of 24 and below
-6     Request rejected: its length differs from the most recently completed twiddle set,
-      or no set has been completed since reset
-====  ==================================================================================
+====  ===================  =============================================================
+Code  Found at             Error
+====  ===================  =============================================================
+1     Header               Unknown packet type
+2     Header               Length M not in the supported set (request or twiddle load)
+3     The tlast word       Truncated: tlast arrives before the packet's expected last
+                           word
+4     Expected last word   Oversized: no tlast on the expected last word; the words up
+                           to tlast are dropped
+5     Word 2               Table group of 30 or more for M of 24 and below
+6     Word 3               Request rejected: its length differs from the most recently
+                           completed twiddle set, or no set has been completed since
+                           reset
+====  ===================  =============================================================
 
-A truncated or oversized twiddle load leaves its store invalid. A load
-with an unsupported length (code 2) writes nothing.
+A packet with several faults is reported with the code of the first word
+at which one is found, the lowest if that word has several. For example,
+a request with table group 30 and no set gives 5, group 30 with tlast on
+word 2 gives 3, an oversized request with no matching set gives 4, and an
+unsupported length with tlast on the header gives 2.
+
+A load dropped at its header (code 2, or tlast on the header) writes
+nothing and leaves its store's valid flag as it was. A truncated or
+oversized load leaves its store invalid once its first table word has
+been accepted.
 
 Output stream
 -------------
@@ -168,9 +178,12 @@ Output                 Meaning
 ``stat_set_valid[n]``  Twiddle store n holds a complete set
 =====================  ===================================================================
 
-``stat_idle`` rises no later than 32 cycles after the last beat of the
-last pilot, and ``stat_set_valid`` follows a load's first table word or
-its tlast word within 32 cycles.
+``stat_idle`` falls at the edge after the first word of a packet is
+transferred, and rises no later than 32 cycles after the last beat of the
+last pilot or the tlast word of the last packet, whichever is later.
+Reset clears it: it is low from the second edge after the reset edge and
+rises with ``s_axis_tready``. ``stat_set_valid[n]`` changes at the edge
+after a load's first table word or its tlast word.
 
 Requests, twiddle sets and back-pressure
 ----------------------------------------
@@ -192,17 +205,23 @@ the queue or a port.
    output registers hold up to three beats and seven further bins. An
    accepted request is outstanding from its tlast word until the last beat
    of its pilot has been sent, and at most seven can be outstanding: four
-   in the queue, one in the engine and two in the shaper. Two pilots can
-   only be in the shaper together when the later one is short enough to
-   fit in it whole. For example, with a set
-   for M = 6 loaded and ``m_axis_tready`` held low, ten back-to-back M = 6
-   requests have the tlast words of requests 1 to 7 accepted, and that of
-   request 8 is not accepted before the last beat of pilot 1 has been sent.
-   When the queue is full, the request's tlast word is not accepted
-   (``s_axis_tready`` low) until an entry frees. Requests run through the
-   engine strictly one at a time, in order.
+   in the queue, one in the engine and two in the shaper. The shaper
+   stalls all its stages once two beats wait in its output register and
+   skid buffer and a third is packed. So while m_axis is stalled, a later
+   pilot enters the shaper whole only when at most two beats of the
+   earlier one are left: a 6-bin pilot behind two beats, or a 6- or 12-bin
+   pilot behind one. For example, with a set for M = 6 loaded and
+   ``m_axis_tready`` held low, ten back-to-back M = 6 requests have the
+   tlast words of requests 1 to 7 accepted, and that of request 8 is not
+   accepted before the last beat of pilot 1 has been sent. While the queue
+   is full, word 3 of a request packet is not accepted (``s_axis_tready``
+   low) until an entry frees, with or without tlast, even if the request
+   is later rejected. Requests run through the engine strictly one at a
+   time, in order.
 3. A request's binding is released at its m_axis beat with tlast,
-   because the shaper reads the store's cosines until then.
+   because the shaper reads the store's cosines until then. A load
+   waiting on that store can transfer its first table word from the
+   second edge after that beat.
 4. A twiddle load always writes the store that does not hold the most
    recently completed set, or store 0 when no set has been completed.
    While any queued or running request is bound to that store, the words
@@ -220,10 +239,10 @@ the queue or a port.
    even if its length equals that of an invalid or older store.
 
 The port stalls by packet type and state, before the packet's contents
-are checked. A request's last word waits whenever the queue is full, even
-if the request is later rejected, and the table words of a twiddle load
-wait whenever its target store is bound, even if the load has an
-unsupported length.
+are checked: word 3 of a request while the queue is full (rule 2), and
+the table words of a twiddle load whenever its target store is bound,
+even if the load has an unsupported length. A request whose tlast comes
+on word 1 or 2 has that word accepted at once and is dropped with code 3.
 
 The order between a request's m_axis output and later s_axis packets is
 free: packets keep being accepted while a pilot is sent, as long as the

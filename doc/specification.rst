@@ -6,8 +6,10 @@ pilot request it builds a pi/2-BPSK sequence of length M, transforms it
 with a mixed-radix DFT of length M, applies a real gain to every bin and
 streams the bins in natural order. One generator serves two uplink
 carriers and two ports, so it must finish four pilots within a 30 kHz
-symbol. It is one flat block, ``jute_rsg``, on one clock, ``clk``, at
-1.125 GHz (889 ps), in ASAP7.
+symbol: a pilot of M = 1,620 takes at most 8,000 cycles, from the edge of
+the request's first word to that of the pilot's last beat. It is one flat
+block, ``jute_rsg``, on one clock, ``clk``, at 1.125 GHz (889 ps), in
+ASAP7.
 
 The ports, packets and the rules for requests that meet on one resource
 are given in ``doc/interface.rst``. This document defines what the block

@@ -69,7 +69,7 @@ The Release 1.2 section says what each run changed, met and missed.
 | Sliced registers | within 2 um of their sites | all 2,586 at their sites | the same | all at their sites |
 | Scan shift through 16 chains; four-state check | pass | pass; **four-state fails on the netlist** (`scan_out[0]`, `scan_out[2]` unknown after reset; the RTL passes) | the same | pass; pass |
 | Longest scan link | bounded in the order | 40.8 um (bound 40 um) | the same | crossed the die |
-| Throughput, M = 1,620 | 8,000 cycles | 6,139 cycles | 6,139 cycles | 6,139 cycles |
+| Throughput, M = 1,620, from the edge of the request's first word to that of the pilot's last beat | 8,000 cycles | 6,139 cycles | 6,139 cycles | 6,139 cycles |
 | Coverage; mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% lines, 99.4% branches; 30 of 30, 19 of 20 | the same | the same |
 | DRC, routing, LVS | clean | clean | the same | clean |
 | Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.7% of the core used | the same | 33,162.6 um2 |
