@@ -412,11 +412,22 @@ Scan
 Every flop is replaced by a scan flop and stitched into 16 chains of
 equal length (within one flop) after global placement, by the project's
 own script: each chain takes one strip of the core, in placement order,
-and ends at the flop with a synchronous reset of its own strip that lies
-nearest its ``scan_out`` port (a strip without one trades a flop with a
-neighbour, so that lengths stay equal). After the clock tree, ``flow/lib/scan_order.tcl`` orders each chain again
-by clock arrival. A chain keeps its flops, its end flop and its ports, so
-lengths stay as they were. From ``scan_in`` on, the next flop is the
+and ends at the register of its own strip nearest its ``scan_out`` port
+among those that a functional reset sets (a strip without one trades a
+flop with a neighbour, so that lengths stay equal). So ``scan_out`` is
+known from the end of a functional reset. A register counts as set by the
+reset when, with the six unit reset registers of ``reset_sync`` at their
+asserted values and ``scan_en`` and ``test_mode`` low, the logic in front
+of its D input gives a constant that it does not give without them, and
+every clock gate in front of it is enabled. The script finds this with
+the timer's logic simulation on the netlist, not from cell names, because
+synthesis names a register ``$_SDFF_`` whenever a constant stands on one
+side of its input multiplexer, whatever selects it. After the clock tree,
+``flow/lib/scan_order.tcl`` orders each chain again by clock arrival. A chain keeps its flops, its end flop and its ports, so
+lengths stay as they were. The first flop is the one with the latest
+clock arrival within 40 um of the cell that drives the chain from
+``scan_in``, or the nearest one where none lies that close, because no
+later step shortens that link. From there on, the next flop is the
 nearest one whose early clock arrival at FF is within 12 ps of the latest
 arrival still left, with 10 um added to the distance of a flop on another
 clock-gate branch. So no link launches from a flop whose clock arrives

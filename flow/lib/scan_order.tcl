@@ -215,6 +215,8 @@ set crossings_after 0
 set before_longest 0
 set after_longest 0
 set ::scan_order_relocated 0
+set ::scan_order_near_starts 0
+set starts [dict create]
 set new_chains [dict create]
 foreach chain [lsort -integer [dict keys $chains]] {
   set members [dict get $chains $chain]
@@ -232,6 +234,11 @@ foreach chain [lsort -integer [dict keys $chains]] {
   set box [$port getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set driver [[[[lindex $members 0] findITerm SI] getNet] getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [scan_order_centre [$driver getInst]] x y
+  }
+  dict set starts $chain [list $x $y]
   set current_branch ""
   set left {}
   foreach inst $body {
@@ -257,6 +264,28 @@ foreach chain [lsort -integer [dict keys $chains]] {
         set best_cost $cost
       }
       incr index
+    }
+
+    # Start within the bound of the scan_in driver
+    # The link from scan_in is not split later, and the latest arrivals can lie across the
+    # die from it, so the first register is the latest one within the bound, else the nearest.
+    if {![llength $order] && $best_cost > $max_link} {
+      set best_arrival ""
+      set index 0
+      foreach item $left {
+        lassign $item arrival inst
+        lassign [scan_order_centre $inst] ix iy
+        set cost [expr {abs($ix - $x) + abs($iy - $y)}]
+        if {$best_arrival eq "" && ($cost <= $max_link || $cost < $best_cost)} {
+          set best $index
+          set best_cost $cost
+          if {$cost <= $max_link} {
+            set best_arrival $arrival
+          }
+        }
+        incr index
+      }
+      incr ::scan_order_near_starts
     }
 
     set inst [lindex $left $best 1]
@@ -381,6 +410,14 @@ foreach chain [lsort -integer [dict keys $new_chains]] {
     }
   }
 }
+set first_longest 0
+foreach chain [lsort -integer [dict keys $new_chains]] {
+  lassign [dict get $starts $chain] x y
+  lassign [scan_order_centre [lindex [dict get $new_chains $chain] 0]] ix iy
+  set first_longest [expr {max($first_longest, abs($ix - $x) + abs($iy - $y))}]
+}
+puts [format "scan order: longest link from a scan_in driver %.1f um, %d chains started at the nearest register" \
+  [expr {double($first_longest) / $dbu}] $::scan_order_near_starts]
 puts [format "scan order: longest link %.1f -> %.1f um (bound %.1f um, %d registers moved off longer links)" \
   [expr {double($before_longest) / $dbu}] [expr {double($after_longest) / $dbu}] [expr {double($max_link) / $dbu}] \
   $::scan_order_relocated]
