@@ -200,9 +200,17 @@ $(FLOW_STAMPS)/route_clean.done: $(FLOW_STAMPS)/route_clean.key $(FLOW_STAMPS)/e
 	rm -f $(FLOW_RESULTS)/5_6_route*
 	cp $(FLOW_RESULTS)/5_5_hold.odb $(FLOW_RESULTS)/5_route.odb
 	$(ORFS) vars
-	bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && cd $(FLOW_HOME) && \
-	  openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/route_clean.tcl \
-	  2>&1 | tee $(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_6_route.log'
+	log=$(FLOW_WORK)/logs/asap7/jute_rsg/$(FLOW_VARIANT)/5_6_route.log; pins=""; \
+	for attempt in 1 2 3; do \
+	  ROUTE_CLEAN_PINS="$$pins" bash -o pipefail -c 'source $(FLOW_WORK)/objects/asap7/jute_rsg/$(FLOW_VARIANT)/vars.sh && \
+	    cd $(FLOW_HOME) && openroad -no_init -threads $(NUM_CORES) -exit $(FLOW_DIR)/lib/route_clean.tcl' \
+	    2>&1 | tee $$log; \
+	  [ -f $(FLOW_RESULTS)/5_6_route.odb ] && break; \
+	  new=$$(sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  [ -n "$$new" ] && [ $$attempt -lt 3 ] || exit 1; \
+	  pins="$$pins $$new"; cp $$log $$log.$$attempt; \
+	  echo "flow: route_clean stopped at a pin without access point, again with its net free: $$pins"; \
+	done
 	cp $(FLOW_RESULTS)/5_6_route.odb $(FLOW_RESULTS)/5_route.odb
 	touch $@
 

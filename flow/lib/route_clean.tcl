@@ -9,6 +9,25 @@ set_propagated_clock [all_clocks]
 # fewer rules against those: run 015's first database had four corner-spacing markers on M3
 # and M4 beside the ECO's nets that the router never reported. A detailed route over the
 # finished wiring, with every net as a normal net, mends such places and leaves the rest.
+# Free the nets of pins that the router found without an access point
+# On the finished wiring the router can stop with DRT-1231 at a pin of a net that the ECO did
+# not touch (run 034: an SE pin beside a decap). The recipe then runs this script again with
+# those pins, and their nets are routed again from their guides.
+if {[info exists ::env(ROUTE_CLEAN_PINS)]} {
+  foreach name [split [string trim $::env(ROUTE_CLEAN_PINS)]] {
+    if {$name eq ""} continue
+    set iterm [[ord::get_db_block] findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 962 "route_clean: no connected pin $name"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "route_clean: wire of [$net getName] removed, for $name"
+  }
+}
+
 set drt_args {}
 append_env_var drt_args dbProcessNode -db_process_node 1
 append_env_var drt_args OR_SEED -or_seed 1
