@@ -493,11 +493,13 @@ bound, the hold aim of +6 ps and the four-state check of the netlist.
    * - SG-5
      - Closed
      - ``rebuilt`` 7 of 7 in both grades at the release pass of run 026 and
-       7 of 7 each in run 028's record runs; scan shift through all 16 chains on
+       7 of 7 each in the record runs of runs 028 and 034; scan shift through all 16 chains on
        the routed netlist passed in both; the integration note says the
-       chain list changed. Run 028's chains 0 and 2 end at flops whose reset
-       waits for their enable, which the four-state check caught; the
-       stitch is fixed since (commit dafcf53).
+       chain list changed. Run 028's chains 0 and 2 ended at flops that no
+       unit reset sets, which the four-state check caught. The stitch now
+       finds the chain ends from the unit resets in the netlist, and run
+       034's netlist passes the check (``make four-state``), as does the
+       netlist of global placement in CI (``make four-state-place``).
    * - IF-1
      - Open
      - Rule 2 of the interface document gives the bound of seven. No bench

@@ -2,12 +2,12 @@ Jute-RSG integration
 ====================
 
 Jute-RSG is delivered to the modem's top level as one hard block,
-``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for run 028,
-the second candidate of release 1.2, whose views are under ``release/``;
-release 1.1, the current release, has its own note at commit a04905d, and
-run 026, the first candidate, at commit 6e0c7fa. The block holds ten SRAMs
-and 83,257 placed standard cells, runs on the single clock ``clk`` at 1.125 GHz or
-1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9
+``jute_rsg``, of 222.912 x 148.770 um in ASAP7. This note is for run 034,
+the third candidate of release 1.2, whose views are under ``release/``.
+Release 1.1, the current release, has its own note at commit a04905d, and
+the earlier candidates, runs 026 and 028, at commits 6e0c7fa and 3f1409e.
+The block holds ten SRAMs and 82,988 placed standard cells, runs on the
+single clock ``clk`` at 1.125 GHz or 1.2 GHz, and takes one supply pair, VDD and VSS, from the parent's M9
 feeds. Its ports
 and their behaviour are defined in the Jute-RSG interface, section Ports.
 This note gives what you need to place, feed, clock and time the block at
@@ -180,10 +180,10 @@ data that changes at the block's mean clock arrival, and no delay of its
 own, the block's ports keep the hold margins of the Figures table. Your
 launch clock may therefore arrive that much later than the block's mean,
 plus your own clock-to-output and wire delay, before hold fails at a
-block input. Hold inside the block at FF keeps +7.9 ps (Figures), which
-covers the 4 to 6 ps by which flat timing at a parent can read hold inside
-a block worse than the block alone; release 1.0, with +1.0 ps, asked the top
-level to time the block flat at FF for that reason.
+block input. Flat timing at a parent can read hold inside a block 4 to
+6 ps worse than the block alone. While the hold slack inside the block at
+FF (Figures) is under 6 ps, time the block flat at FF when you close hold
+at the top level.
 
 Power
 -----
@@ -227,18 +227,18 @@ inverted output, so a chain inverts its data once for every flop in it.
 ``jute_rsg_scan_chains.txt`` lists each chain's flops in shift order and
 states for each chain whether ``scan_out`` is inverted (Figures). Since
 release 1.1 each chain is ordered by clock arrival after the clock tree.
-Release 1.2 rebuilt the placement and the tree, so its chain list differs
+Run 034 rebuilt the placement and the tree, so its chain list differs
 from release 1.1's: the 16 chains, their ports and their lengths are the
-same, but the order of the flops in each chain is new. Read the list of
-the release that you integrate. Every
-chain ends on a flop with a synchronous reset, so ``scan_out`` is known
-after a functional reset.
+same, but each chain's end register and the order of its flops are new.
+Read the list of the views that you integrate. Every chain ends at a
+register that a functional reset sets, so ``scan_out`` is known from the
+end of a functional reset.
 
 Figures
 -------
 
 The figures come from the check reports of ``make views`` and from the
-sign-off of run 028 (with ``--record``), whose layout serves both speed
+sign-off of run 034 (with ``--record``), whose layout serves both speed
 grades. Release 1.1's
 figures (run 020) are in the README's Targets table.
 
@@ -248,50 +248,52 @@ figures (run 020) are in the README's Targets table.
 
    * - Figure
      - Limit
-     - Run 028
+     - Run 034
    * - Clock arrival at SS: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 207.0, 239.5 and 282.9 ps
+     - 217.8, 242.6 and 283.6 ps
    * - Clock arrival at FF: earliest, mean and latest register (nominal)
      - 350 ps, latest
-     - 145.2, 168.3 and 200.5 ps
+     - 149.4, 170.5 and 199.2 ps
    * - Derate share that the input arcs leave out, SS and FF
      - none
-     - up to 29.8 and 18.6 ps
+     - up to 29.9 and 18.8 ps
    * - Output tables above the flat minimum delay, SS and FF
      - none
-     - up to 28.5 and 15.0 ps
+     - up to 27.1 and 14.2 ps
    * - Liberty arcs against flat timing, worst difference, SS and FF
      - 1 ps or 1%
-     - 1.18 ps and 0.80 ps, over 566 arcs each
+     - 1.30 ps and 0.92 ps, over 566 arcs each
    * - Hold margin at the functional inputs, SS and FF
      - 0 ps
-     - 85.2 ps (``s_axis_tdata``) and 26.6 ps (``s_axis_tlast``)
+     - 79.1 ps (``m_axis_tready``) and 27.6 ps (``s_axis_tdata``)
    * - Hold margin at the functional outputs, SS and FF
      - 0 ps
-     - 90.1 and 45.0 ps (``m_axis_tdata``)
+     - 89.2 and 45.1 ps (``m_axis_tdata``)
    * - Hold margin at the scan ports in mode func, inputs and outputs, FF
      - 0 ps
-     - 24.1 and 51.9 ps
+     - 24.5 and 49.3 ps
    * - Hold slack inside the block, FF
      - 0 ps; 6 ps aim
-     - +0.9 ps (the aim is missed)
+     - +2.3 ps (the aim is missed)
    * - Setup slack at SS, 1.125 GHz and 1.2 GHz
      - 0 ps
-     - +61.2 ps and +5.2 ps (butterfly, stage1_operand to stage2_zero_partial)
+     - +58.7 ps and +2.7 ps (``s_axis_tdata[29]`` to the ``s_axis_tready``
+       register)
    * - Static IR drop, VDD and VSS, 1.125 GHz
      - 2.5% (17.5 mV)
-     - 1.81% (12.7 mV) and 1.72% (12.0 mV)
+     - 1.80% (12.6 mV) and 1.48% (10.3 mV)
    * - Static IR drop, VDD and VSS, 1.2 GHz
      - 2.5% (17.5 mV)
-     - 1.93% (13.5 mV) and 1.84% (12.8 mV)
+     - 1.91% (13.4 mV) and 1.58% (11.0 mV)
    * - Power at TT, workload run, 1.125 GHz and 1.2 GHz
      - none
-     - 62.88 mW and 67.01 mW
+     - 62.71 mW and 66.82 mW
    * - Scan chains: flops and output
      - 16 chains
-     - 0 to 7: 564, not inverted; 8 to 15: 563, inverted; ``scan_out[0]``
-       and ``scan_out[2]`` unknown after a functional reset (Known gaps)
+     - 0 to 7: 564, not inverted; 8 to 15: 563, inverted; every
+       ``scan_out`` known after a functional reset (four-state check of the
+       netlist)
    * - Sliced registers more than 2 um from their sites
      - 0
      - 0 of 2,586 (largest 0.000 um)
@@ -310,10 +312,5 @@ Known gaps
   with the netlist, the parasitics and ``jute_rsg_shift.sdc``.
 - The SRAM has a typical view only, so its timing and power are
   estimates, and sign-off puts a 10% derate on it.
-- Run 028's hold slack inside the block at FF is +0.9 ps, under the
-  specification's aim of 6 ps, at data inputs of SRAM bank A3: time the
-  block flat at FF when you close hold at the top level.
-- In run 028, chains 0 and 2 end at flops whose synchronous reset waits
-  for their enable, so ``scan_out[0]`` and ``scan_out[2]`` are unknown after
-  a functional reset until the chains are shifted. Do not compare them
-  after reset.
+- The hold slack inside the block at FF is under 6 ps (Figures), so the
+  block must be timed flat at FF when you close hold at the top level.

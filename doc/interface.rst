@@ -48,9 +48,10 @@ clock gates.
 
 ``scan_out`` is held low in the RTL. Scan chains are stitched after
 placement and connect ``scan_in[i]`` to ``scan_out[i]`` in mode ``shift``
-(``scan_en`` = 1, ``test_mode`` = 1). Each chain ends on a flop with a
-synchronous reset, so ``scan_out`` is known after a functional reset. In functional operation both
-``scan_en`` and ``test_mode`` must be low.
+(``scan_en`` = 1, ``test_mode`` = 1). Each chain ends at a register that
+a functional reset sets, so ``scan_out`` is known from the end of a
+functional reset. In functional operation both ``scan_en`` and
+``test_mode`` must be low.
 
 Data formats
 ------------

@@ -41,6 +41,9 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 030   9852d51  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 031   84f0e03  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 032   dafcf53  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+033   3f1409e  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+034   ac60cd1  2       GDS, sign-off        +2.7      0         +2.3       0         0      33,162.6 um2 die
+035   f0870d7  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -151,3 +154,17 @@ Runs 029 to 031 are the CI flow on clean clones of 931105b, 9852d51 and 84f0e03,
 is the CI flow on a clean clone of dafcf53, the stitch's fix after run 028: everything of run 031
 passes again, in 1,257 s, while run 028's sign-off shared the machine.
 
+Run 033 is the CI flow of the landing of 3f1409e, run 028's record: everything of run 032
+passes again, in 1,131 s.
+
+Run 034 is the layout with chain ends set by a unit reset (``034_scan_ends_run.rst``), built
+in the main checkout from synthesis with the stitch of 24dec39 and the flow of df9441e, its
+views committed at ac60cd1 and each grade signed off with ``--record`` there (SIGNOFF PASS
+for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each). Its row gives sign-off's
+setup at 1.2 GHz; at 1.125 GHz it is +58.7 ps. The four-state check of its netlist passes.
+It misses the hold-buffer bound (2,844 against 2,800) and the hold aim of +6 ps (+2.3 ps),
+so release 1.1 stays the current release.
+
+Run 035 is the CI flow on a clean clone of f0870d7, with the chain-end test and the
+four-state check of the netlist of global placement added: everything passes, in 1,224 s,
+while run 034's tree stage shared the machine.

@@ -8,9 +8,9 @@ the bins on a 128-bit AXI4-Stream. It is hardened as one flat ASAP7 block,
 `jute_rsg`, with ten 256x64 SRAMs, and signed off on one layout at two
 speed grades: 1.125 GHz and 1.2 GHz.
 
-![Routed layout of run 028](runs/028_final.png)
+![Routed layout of run 034](runs/034_final.png)
 
-The routed design of run 028, closed at 1.2 GHz: the twiddle stores and buffer A
+The routed design of run 034, closed at 1.2 GHz: the twiddle stores and buffer A
 along the north edge, buffer B along the south edge, both in facing pairs
 with the channels between them kept free of logic, the engine with its
 sliced lane and butterfly registers in the centre band, the s_axis pins on
@@ -29,59 +29,65 @@ RTL freeze section and run 008).
 ## Targets and results
 
 **Release 1.1 (a04905d) stays the current release.** Release 1.2, one
-layout signed off at 1.125 GHz and at 1.2 GHz, has two candidates, and each
-misses targets of its plan:
+layout signed off at 1.125 GHz and at 1.2 GHz, is not made. Its three
+candidates each miss targets of its plan:
 
 - **Run 026** (`runs/026_release_run.rst`) signed off both grades with
   `--release` and missed the clock skew at SS with the SRAM pins
   (103.6 ps against 80 ps), the clock schedule check, port hold at or above
   release 1.1's, and a bound on the scan links (199.9 um).
-- **Run 028** (`runs/028_release_run.rst`) fixes those four at their
-  causes and is signed off at both grades with `--record`: SIGNOFF PASS for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each.
-  It misses three other targets: **hold buffers**, 3,092 against at
-  most 2,800; **hold at FF inside the block**, +0.9 ps against the aim of
-  +6 ps; and the **four-state check of the netlist**, where chains 0 and 2
-  end at a flop whose reset waits for its enable, so `scan_out[0]` and
-  `scan_out[2]` are unknown after reset. The scan stitch is fixed since
-  (commit dafcf53), but no layout has been built with the fix.
+- **Run 028** (`runs/028_release_run.rst`) fixed those four and was signed
+  off at both grades with `--record`. It missed the hold-buffer bound
+  (3,092 against 2,800), the hold aim of +6 ps at FF inside the block
+  (+0.9 ps), and the four-state check of the netlist, because the scan
+  stitch chose chain ends by cell name and two chains ended at flops that
+  no unit reset sets.
+- **Run 034** (`runs/034_scan_ends_run.rst`) lays the block out again with
+  each chain ending at a register that a unit reset sets, found in the
+  netlist. Both grades are signed off with `--record` (SIGNOFF PASS for
+  `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each), and the
+  four-state check of its netlist passes. It misses two targets of the
+  plan: **hold buffers**, 2,844 against at most 2,800, and **hold at FF
+  inside the block**, +2.3 ps against the aim of +6 ps.
 
 The Release 1.2 section says what each run changed, met and missed.
-`signoff/pending` is empty. Runs are described in `runs/`.
+`signoff/pending` lists the two misses of run 034. Runs are described in `runs/`.
 
-| Target | Limit | Run 028 at 1.2 GHz | Run 028 at 1.125 GHz | Release 1.1, run 020 (1.125 GHz) |
+| Target | Limit | Run 034 at 1.2 GHz | Run 034 at 1.125 GHz | Release 1.1, run 020 (1.125 GHz) |
 |---|---|---|---|---|
 | Sign-off, func and shift | SIGNOFF PASS | PASS with `--record`, 29 passed | PASS with `--record`, 29 passed | PASS with `--release`, 30 passed |
-| Setup at SS, mode func | 0 ps | +5.2 ps (butterfly, stage1_operand to stage2_zero_partial) | +61.2 ps | +4.5 ps |
-| Setup at SS, mode shift (10 ns) | 0 ps | +6.06 ns | the same | +6.48 ns |
-| Hold at FF inside the block, both modes | +6 ps | **missed**: +0.9 ps (bank A3 data input) | the same | +7.9 ps |
-| Hold at FF at the ports | at or above 1.1's | inputs +24.1 ps (`scan_in[5]`; functional inputs +26.6 ps, `s_axis_tlast`), outputs +57.5 ps (`m_axis_tdata[40]`, sign-off) | the same | inputs +22.0 ps, outputs +56.3 ps |
-| Clock insertion / skew at SS, own script (SRAM pins included) | 350 / 80 ps | 309.0 / 67.5 ps (SRAM pins 249.1 to 252.9 ps) | the same | 302.4 / 71.5 ps |
-| Clock insertion / skew at FF, own script | 350 / 80 ps | 215.5 / 50.9 ps | the same | 221.7 / 53.3 ps |
+| Setup at SS, mode func | 0 ps | +2.7 ps (`s_axis_tdata[29]` to the `s_axis_tready` register) | +58.7 ps | +4.5 ps |
+| Setup at SS, mode shift (10 ns) | 0 ps | +6.15 ns | the same | +6.48 ns |
+| Hold at FF inside the block, both modes | +6 ps | **missed**: +2.3 ps (bank B0 data input) | the same | +7.9 ps |
+| Hold at FF at the ports | at or above 1.1's | inputs +24.5 ps (`scan_in[11]`; functional inputs +27.6 ps, `s_axis_tdata[17]`), outputs +57.7 ps (`m_axis_tdata[77]`, sign-off) | the same | inputs +22.0 ps, outputs +56.3 ps |
+| Clock insertion / skew at SS, own script (SRAM pins included) | 350 / 80 ps | 309.8 / 59.0 ps (SRAM pins 250.8 to 255.3 ps) | the same | 302.4 / 71.5 ps |
+| Clock insertion / skew at FF, own script | 350 / 80 ps | 214.1 / 45.7 ps | the same | 221.7 / 53.3 ps |
 | Clock schedule, own check (`make clock-schedule`) | the specification's rules | passes | the same | passes |
-| Clock-pin slew at TT, own script | 60 ps | 53.5 ps, 0 of 9,033 pins over | the same | 44.8 ps |
-| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 251 / 63.2 / 53.5 ps; port skew 36.4 ps (limit 41.65) | the same; port skew limit 44.45 ps | 252 / 50.2 / 41.3 ps |
-| Static IR drop per rail, at the grade's workload power | 2.5% (17.5 mV) | VDD 1.93%, VSS 1.84% | VDD 1.81%, VSS 1.72% | VDD 2.04%, VSS 1.41% (SRAMs counted twice) |
-| Power at TT, workload run | none | 67.01 mW | 62.88 mW | 92.24 mW as recorded; 62.24 mW like for like |
-| Standard-cell power (total less the ten SRAMs) | 1.125 GHz: 32.0 mW | 33.19 mW | 31.11 mW | 30.47 mW |
-| Placed standard cells | at most 85,000 | 83,257, 11,055 um2 | the same | 80,562, 10,836 um2 |
-| Flavour shares of the cells | SLVT at most 28% | LVT 46.9%, RVT 51.7%, SLVT 1.40% | the same | SLVT 1.88% |
-| Hold buffers, all three repairs | at most 2,800 | **missed**: 3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes) | the same | 2,489 |
+| Clock-pin slew at TT, own script | 60 ps | 44.6 ps, 0 of 9,033 pins over | the same | 44.8 ps |
+| Clock latency / skew / slew, sign-off clocks check | sign-off's limits | 254 / 53.1 / 35.5 ps; port skew 27.5 ps (limit 41.65) | the same; port skew limit 44.45 ps | 252 / 50.2 / 41.3 ps |
+| Static IR drop per rail, at the grade's workload power | 2.5% (17.5 mV) | VDD 1.91%, VSS 1.58% | VDD 1.80%, VSS 1.48% | VDD 2.04%, VSS 1.41% (SRAMs counted twice) |
+| Power at TT, workload run | none | 66.82 mW | 62.71 mW | 92.24 mW as recorded; 62.24 mW like for like |
+| Standard-cell power (total less the ten SRAMs) | 1.125 GHz: 32.0 mW | 33.01 mW | 30.94 mW | 30.47 mW |
+| Placed standard cells | at most 85,000 | 82,988, 11,032 um2 | the same | 80,562, 10,836 um2 |
+| Flavour shares of the cells | SLVT at most 28% | LVT 46.6%, RVT 52.1%, SLVT 1.29% | the same | SLVT 1.88% |
+| Hold buffers, all three repairs | at most 2,800 | **missed**: 2,844 (2,403 tree stage, 222 global route, 219 in the ECO) | the same | 2,489 |
 | Sliced registers | within 2 um of their sites | all 2,586 at their sites | the same | all at their sites |
-| Scan shift through 16 chains; four-state check | pass | pass; **four-state fails on the netlist** (`scan_out[0]`, `scan_out[2]` unknown after reset; the RTL passes) | the same | pass; pass |
+| Scan shift through 16 chains; four-state check | pass | pass; pass on the RTL and the netlist | the same | pass; pass |
 | Longest scan link | bounded in the order | 40.8 um (bound 40 um) | the same | crossed the die |
 | Throughput, M = 1,620, from the edge of the request's first word to that of the pilot's last beat | 8,000 cycles | 6,139 cycles | 6,139 cycles | 6,139 cycles |
 | Coverage; mutants | 90% lines and branches; 26 of 30, 14 of 20 | 99.6% lines, 99.4% branches; 30 of 30, 19 of 20 | the same | the same |
 | DRC, routing, LVS | clean | clean | the same | clean |
-| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.7% of the core used | the same | 33,162.6 um2 |
+| Die area | 33,163 um2 (goal) | 33,162.6 um2, 55.6% of the core used | the same | 33,162.6 um2 |
 
-Every run 028 figure is from its sign-off with `--record` and its own
-checks at commit 09e40bb (the flow at 84f0e03), except the port hold at the
-inputs, which is the Liberty check of `make views` in sign-off timing. The
-power of release 1.1 is restated like for like in the Release 1.2 section.
+Every run 034 figure is from its sign-off with `--record` and its own
+checks at commit ac60cd1 (the flow at df9441e), except the port hold at the
+inputs, which is the Liberty check of `make views` in sign-off timing. Run
+028's figures are in its record. The power of release 1.1 is restated like
+for like in the Release 1.2 section.
 
 ## Release 1.2
 
-Runs 026 and 028 close release 1.1's design at 1.2 GHz (833 ps) and sign
+Runs 026, 028 and 034 close release 1.1's design at 1.2 GHz (833 ps) and sign
 one layout off at two speed grades: `jute_rsg` at 1.125 GHz (889 ps)
 against the specification's limits, and `jute_rsg_1200` at 1.2 GHz, whose
 locked limits differ only in the period (`signoff/jute_rsg_1200.toml`, with
@@ -97,12 +103,16 @@ for both grades, 30 checks passed each, and missed four of the plan's own
 targets (below). Run 028 (`runs/028_release_run.rst`) ran in one clean
 clone with build/ linked to an empty folder and 8 threads for the flow,
 following main from ff2b7ae to 84f0e03; its views are committed at 09e40bb,
-and each grade was then signed off with `--record` (SIGNOFF PASS for `jute_rsg` and for `jute_rsg_1200`, 29 checks passed each). No
-`make release` was run for it, since it misses targets of its own.
+and each grade was then signed off with `--record` (SIGNOFF PASS for
+`jute_rsg` and for `jute_rsg_1200`, 29 checks passed each). Run 034
+(`runs/034_scan_ends_run.rst`) built the layout again with the mended scan
+stitch, and each grade was signed off with `--record` at ac60cd1 (SIGNOFF
+PASS, 29 checks passed each). No `make release` was run for runs 028 and
+034, since each misses targets of its own.
 
 ### How 1.2 GHz was closed
 
-This is run 026's closure; run 028 kept it and changed what the next
+This is run 026's closure; runs 028 and 034 kept it and changed what the next
 section says. Run 024 (`runs/024_period_833_classes.rst`) timed release 1.1's layout at
 833 ps: 1,212 endpoints missed by up to 51.5 ps, most in the butterfly
 (422) and the multiplier lanes (360), with a third to a half of the cells
@@ -135,8 +145,8 @@ on the worst paths still RVT. The fixes, all in one run:
 - The slew stage leaves a pin between its 300 ps aim and the library's
   320 ps when its driver is already SLVT (10 pins in run 026).
 
-Both closures (runs 026 and 028) reached 1.2 GHz, so `signoff/pending`
-has no row for `jute_rsg_1200`.
+All three closures (runs 026, 028 and 034) reached 1.2 GHz, so
+`signoff/pending` has no row for `jute_rsg_1200`.
 
 ### Second closure: run 028
 
@@ -159,9 +169,9 @@ linked to an empty folder and 8 threads for the flow:
 - **Port hold targets** of the hold ECO: 17 ps from inputs and 57 ps to
   outputs in its own timing (11 ps before), from run 026's offsets to the
   views' check and to sign-off.
-- **Scan chains end in their own strip.** Each chain's end flop is the
-  synchronous-reset flop of its own placement strip nearest its scan_out
-  port, and the order's last pass moves the flop whose three new links are
+- **Scan chains end in their own strip.** Each chain's end flop is taken
+  from its own placement strip, nearest its scan_out port, and the order's
+  last pass moves the flop whose three new links are
   shortest. The stitch now holds only the net from the scan_out buffer to
   the port: it had held the end flop's functional output net, which stopped
   the tree stage's repair once an end flop sat on a failing path.
@@ -175,12 +185,43 @@ linked to an empty folder and 8 threads for the flow:
   from -5.58 to +0.90 ps in the flow's timing, short of its 11 ps aim at
   the data inputs of bank A3.
 
-Run 028's hold buffers (3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes)) passed the bound of 2,800: the tree
-stage and global route added 2,626 against run 026's 2,399, and the two
-ECO passes 466 against 133, most of them at SRAM data inputs after the
-trim and on the port paths. Its scan stitch took two flops whose reset
-waits for their enable (`$_SDFFCE_`) as chain ends, which the four-state
-check of the netlist caught. Both are open; the stitch is fixed since.
+Run 028's hold buffers (3,092: 2,295 at the tree stage, 331 at global
+route, 466 in the two ECO passes) exceeded the bound of 2,800, most of the
+ECO's at SRAM data inputs after the trim and on the port paths. Its scan
+stitch chose chain ends by cell name, and two chains ended at flops that
+no unit reset sets, which the four-state check of the netlist caught.
+
+### Third candidate: run 034
+
+Run 034 (`runs/034_scan_ends_run.rst`) mends run 028's four-state miss at
+its cause and builds the layout again from synthesis, in the main
+checkout with build/ linked to an empty folder and 8 threads for the flow:
+
+- **Chain ends set by a unit reset.** The stitch at global placement
+  takes as each chain's end the register of its strip nearest `scan_out`
+  among those that a unit reset register of `reset_sync` sets
+  (`flow/scripts/scan_ends.tcl`). They are found with the timer's logic
+  simulation on the netlist: 738 of 9,009 registers. Cell names play no
+  part. `make scan-ends-bad` and `make four-state-place` check this in CI.
+- **The first link of each chain** starts within 40 um of the cell that
+  drives it from `scan_in`, or at the nearest register where none is that
+  close (`flow/lib/scan_order.tcl`). The order had no bound on that link,
+  and the tree stage's slew guard stopped on a 227 um link once the new
+  ends changed the chains' members.
+- **Detailed route after the ECO** runs again with a net's wiring removed
+  when the router stops at a pin without an access point (DRT-1231), as it
+  did at an SE pin beside a decap cell.
+
+Both grades ended SIGNOFF PASS with `--record`, 29 checks passed each,
+and the four-state check passes on the RTL and on the netlist. Routed,
+hold at FF read +3.3 ps before the hold ECO (run 028: -2.5 ps), so the ECO
+added 219 hold buffers in one pass and the second pass did not run. The
+census gives 2,844 hold buffers (2,403 at the tree stage, 222 at global
+route, 219 in the ECO), 44 over the bound of 2,800, and hold at FF inside
+the block is +2.3 ps at a data input of bank B0, under the aim of +6 ps.
+Both stand in `signoff/pending`. The worst setup path at 1.2 GHz moved to
+the west input `s_axis_tdata[29]` (+2.7 ps).
+
 
 ### Power of both grades, SRAMs corrected
 
@@ -192,65 +233,61 @@ SRAM. The corrected limits add nothing, and the Liberty figure covers the
 specification's 3 mW. Release 1.1's power, like for like, is 62.24 mW, of
 which 30.47 mW are the standard cells.
 
-| Power at TT, workload run (sign-off) | Run 028 at 1.2 GHz | Run 028 at 1.125 GHz | Release 1.1, like for like |
+| Power at TT, workload run (sign-off) | Run 034 at 1.2 GHz | Run 034 at 1.125 GHz | Release 1.1, like for like |
 |---|---|---|---|
-| Total | 67.01 mW | 62.88 mW | 62.24 mW |
+| Total | 66.82 mW | 62.71 mW | 62.24 mW |
 | SRAMs (ten, Liberty) | 33.82 mW | 31.77 mW | 31.77 mW |
-| Standard cells (total less SRAMs) | 33.19 mW | 31.11 mW | 30.47 mW |
-| of which clock | 8.54 mW | 8.01 mW | 7.82 mW |
+| Standard cells (total less SRAMs) | 33.01 mW | 30.94 mW | 30.47 mW |
+| of which clock | 8.41 mW | 7.88 mW | 7.82 mW |
 | of which sequential | 11.66 mW | 10.93 mW | 10.95 mW |
-| of which combinational | 12.98 mW | 12.17 mW | 11.69 mW |
+| of which combinational | 12.93 mW | 12.12 mW | 11.69 mW |
 | Leakage (SRAMs included) | 1.39 mW | 1.39 mW | 1.38 mW |
 
-The 1.125 GHz grade meets its 32.0 mW (31.11 mW, 2.1% over release 1.1's 30.47 mW like for like). Run 026 had 62.59 mW at 1.125 GHz, of
-which 30.82 mW were standard cells. The 1.2 GHz grade's workload runs at
+The 1.125 GHz grade meets its 32.0 mW (30.94 mW, 1.5% over release 1.1's
+30.47 mW like for like). Run 028 had 62.88 mW at 1.125 GHz, of which
+31.11 mW were standard cells, and run 026 62.59 mW and 30.82 mW. The 1.2 GHz grade's workload runs at
 0.833 ns (`[power] workload` of its configuration), and its IR drop is
 checked at that power.
 
 ### Missed and open in release 1.2
 
 Run 026's misses, each measured on its database by the project's own
-scripts, and what run 028 read in their place:
+scripts, were closed by run 028 and stay closed in run 034:
 
-- **Clock skew at SS with the SRAM pins: 103.6 ps against 80 ps** in run
-  026 (`make clock-ss`), and the clock schedule check failed on the same
-  rule: routed, its SRAM branch came 27 to 42 ps earlier than the tree
-  stage's estimate, and the hold ECO's leaf split put the write registers
-  of banks B2 and B3 at up to 317.1 ps. **Run 028: 67.5 ps at SS and
-  50.9 ps at FF; the schedule check passes.**
+- **Clock skew at SS with the SRAM pins**: 103.6 ps against 80 ps in run
+  026 (`make clock-ss`), with the clock schedule check failing on the same
+  rule. Run 034: 59.0 ps at SS and 45.7 ps at FF, and the schedule check
+  passes.
 - **Port hold at FF below release 1.1's** in run 026: inputs +18.7 ps
   (`scan_in[11]`) against +22.0 ps, outputs +54.8 ps against +56.3 ps.
-  **Run 028: inputs +24.1 ps (`scan_in[5]`; functional +26.6 ps at `s_axis_tlast`), outputs
-  +57.5 ps (`m_axis_tdata[40]`, sign-off).**
-- **Scan link length** in run 026: 199.9 um, into a chain's end flop in
-  another part of the core. **Run 028: 40.8 um** (bound 40 um, one link of
-  40.8 um left; `scan order:` lines of the tree stage's log).
+  Run 034: inputs +24.5 ps (`scan_in[11]`; functional +27.6 ps at
+  `s_axis_tdata[17]`), outputs +57.7 ps (`m_axis_tdata[77]`, sign-off).
+- **Scan link length**: 199.9 um in run 026. Run 034: 40.8 um between
+  registers (bound 40 um; `scan order:` lines of the tree stage's log).
 
-Missed by run 028, and open:
+Run 028's four-state miss is closed by run 034: each chain ends at a
+register that a unit reset sets, and `make four-state` passes on the RTL
+and on the netlist (212 cycles checked, none with an unknown control
+output).
 
-- **Hold buffers: 3,092 (2,295 tree stage, 331 global route, 466 in the two ECO passes), against at most 2,800.** The tree stage
-  and global route added 2,626 (run 026: 2,399) and the two hold ECO passes
-  466 (run 026: 133), with 1,659 of all 3,092 at SRAM data inputs and 840 on scan links. The SRAM trim moved the SRAM pins
-  14 to 29 ps later at SS (to 249.1 to 252.9 ps, still before the tree
-  stage's schedule of 255.4 to 270.8 ps on estimated wires), but the first
-  pass timed the trim as free (stale parasitics of the trunk net), so the
-  second pass had 269 endpoints under 11 ps to repair.
-- **Hold at FF inside the block: +0.9 ps against the aim of +6 ps**
-  (sign-off's limit is 0). The second pass aimed at 11 ps and reached
-  +0.90 ps in its own timing at `u_buffer.u_bank_a3/u_macro/wd_in[49]`.
-- **Four-state check of the netlist fails** (`make four-state`): chains 0
-  and 2 end at `u_packet/load_store` and
-  `u_engine/u_butterfly/stage1_later_operand[128]`, flops of kind
-  `$_SDFFCE_` whose synchronous reset waits for their enable, so
-  `scan_out[0]` and `scan_out[2]` are unknown after reset. The RTL passes.
-  The stitch now takes only `$_SDFF_` and `$_SDFFE_` flops (commit
-  dafcf53, after run 028); on run 026's global placement its longest
-  stitched link is then 92.8 um.
+Missed by run 034, and open (`signoff/pending`):
+
+- **Hold buffers: 2,844 against at most 2,800** (2,403 at the tree stage,
+  222 at global route, 219 in the ECO; run 028: 3,092). 1,513 of them are
+  at SRAM data inputs, 1,497 of those from the tree stage, and 770 on scan
+  links. The ECO added 16 at SRAM data inputs, against run 028's 217.
+- **Hold at FF inside the block: +2.3 ps against the aim of +6 ps**
+  (sign-off's limit is 0), at `u_buffer.u_bank_b0/u_macro/wd_in[45]`. The
+  hold ECO aimed at 11 ps and left 49 endpoints under that target.
+- **The link from `scan_in` to a chain's first register** is not bounded
+  where no register of the chain lies within 40 um of its driver: the
+  longest is 146.1 um in run 034, in 12 chains whose strips lie east of
+  the `scan_in` pins. Sign-off's slew check passes it.
 
 The next closure should schedule the SRAM pins at the tree stage where the
-routed branch lands (the routed offsets of runs 026 and 028 are in their
-records), so that the hold ECO adds no SRAM delay and its repair sees no
-stale wire, and rebuild from global placement with the fixed stitch.
+routed branch lands (the routed offsets of runs 026, 028 and 034 are in
+their records), so that the tree stage needs fewer hold buffers at the
+SRAM data inputs and the hold ECO adds no SRAM delay.
 
 Closed in release 1.2, beside the closure above:
 
@@ -271,7 +308,7 @@ Closed in release 1.2, beside the closure above:
 - CI passes again with the corrected lock (run 025).
 
 Open, carried from release 1.1: the low-PAPR ROM placeholder, the cell
-count against the early estimate (83,257 now), the surviving control
+count against the early estimate (82,988 now), the surviving control
 mutant, the word counter's unused outputs, and the `duplicates` rows listed
 there. `duplicates` finds these pairs in release 1.2's changes: the clock
 buffer insertion of `flow/lib/clock_eco.tcl` and the schedule's buffer
@@ -282,27 +319,28 @@ procedure in `flow/lib/post_cts.tcl` (the same shape), the leaf copy of
 absolute-path cases of the two bad-input tests (the same shape), and the
 `fail` and `env_or` procedures that `scripts/setup_classes.tcl` shares with
 `scripts/hold_buffers.tcl` (marked boilerplate). They are left as they are:
-`flow/lib/clock_eco.tcl` is an input of the tree stage that run 028 was
+`flow/lib/clock_eco.tcl` is an input of the tree stage that run 034 was
 built with.
 
 No `tool:` rows: the locked limits were not found to misstate the
-requirements, and `signoff/pending` is empty.
+requirements. `signoff/pending` holds the two misses of run 034 above.
 
-### Views and checksums of run 028
+### Views and checksums of run 034
 
-The views under `release/` are run 028's (commit 09e40bb); sign-off
+The views under `release/` are run 034's (commit ac60cd1); sign-off
 compares them for both grades (`rebuilt`, 7 of 7 each). Only the functional
 constraints differ between the grades: `release/jute_rsg_func.sdc` at
 889 ps and `release/jute_rsg_1200_func.sdc` at 833 ps. The chain list is
 new: the 16 chains, their ports and lengths are release 1.1's, but their
-end flops and the order of the flops are not. The abstract and the slice
-report are unchanged. Run 026's views stand at commit ec36edf.
+end registers and the order of the flops are not. The abstract and the
+slice report are unchanged. Run 026's views stand at commit ec36edf and
+run 028's at 3f1409e.
 
-| View | File in `build/views/` | SHA-256 (run 028) |
+| View | File in `build/views/` | SHA-256 (run 034) |
 |---|---|---|
-| Layout (dates set to zero) | `jute_rsg.gds` | `7b2fade81c521d31ac5ed67c027a89d961ea0f6a17fb15ce659339d24112eb02` |
-| Netlist | `jute_rsg.v` | `513a728f0091bd98f9c80d208d8feb49f33d8a2b63bfe1abc03d6d76b786867e` |
-| Parasitics, SS and FF (one extraction) | `jute_rsg_ss.spef`, `jute_rsg_ff.spef` | `18dcce9ba3cb5d81359f1dd232ac776be305f0c0613bb94ef60a4955ad9cb37e` |
+| Layout (dates set to zero) | `jute_rsg.gds` | `c57703ca58b5d5563fdb74683145a57a701e67d6af8b52840dc12a850e4eda26` |
+| Netlist | `jute_rsg.v` | `ca37214eef787057ecfd85212219d37947b96dcf754d5b957118b099af82ecfc` |
+| Parasitics, SS and FF (one extraction) | `jute_rsg_ss.spef`, `jute_rsg_ff.spef` | `788da88e3982d54111643199d3199d64747fb90cde3c88d5568ff4ee317d7b17` |
 
 ### Rebuilding releases 1.1 and 1.0
 
@@ -544,7 +582,7 @@ level to time the block flat at FF.
 | `make views` | Hand-off views from the final database and their checks (`doc/integration.rst`); `make views-checksums` prints the checksums of the large views, `make views-bad` runs the checks on broken inputs |
 | `make excerpts RUN= COMMIT=` | The report excerpts of a finished run for `runs/excerpts/`; `make excerpts-bad` runs the script on broken inputs |
 | `make final_picture` | A picture of the routed layout |
-| `make ci` | What CI runs: model, bench, mutants, coverage, global placement, early sign-off, floorplan check, the slew guard's test (`make slew-guard-bad`) |
+| `make ci` | What CI runs: model, bench, mutants, coverage, global placement, early sign-off, floorplan check, the slew guard's test (`make slew-guard-bad`), the chain ends of global placement with the stitch's choice on a bad input (`make scan-ends-bad`), and the four-state check of the netlist stitched there (`make four-state-place`) |
 
 The test command is `make ci`, which `.ci/run` calls.
 
@@ -565,6 +603,6 @@ OpenROAD flow scripts with the ASAP7 platform (`FLOW_HOME`), Yosys with
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/integration.rst`: what the top level must provide, and how it uses
   each view.
-- `release/`: the committed hand-off views of run 028, release 1.2's second candidate (release 1.1's stand at commit a04905d, release 1.0's at 4a4e286).
+- `release/`: the committed hand-off views of run 034, release 1.2's third candidate (release 1.1's stand at commit a04905d, release 1.0's at 4a4e286).
 - `runs/`: the run table and the records of the runs that decided something.
 - `signoff/pending`: every sign-off miss with its figure and cause.
