@@ -44,6 +44,7 @@ Run   Commit   LANES   Stage reached        WNS (ps)  TNS (ns)  Hold (ps)  Overf
 033   3f1409e  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 034   ac60cd1  2       GDS, sign-off        +2.7      0         +2.3       0         0      33,162.6 um2 die
 035   f0870d7  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
+036   95afe12  2       CI: global place     n/a       n/a       n/a        n/a       n/a    33,162.6 um2 die
 ====  =======  ======  ===================  ========  ========  =========  ========  =====  ====================
 
 Run 003 is the CI flow (``.ci/run``) on a clean clone: model, bench, mutants (30 of 30 and
@@ -168,3 +169,6 @@ so release 1.1 stays the current release.
 Run 035 is the CI flow on a clean clone of f0870d7, with the chain-end test and the
 four-state check of the netlist of global placement added: everything passes, in 1,224 s,
 while run 034's tree stage shared the machine.
+
+Run 036 is the CI flow on a clean clone of 95afe12, run 034's record: everything of run 035
+passes again, in 1,550 s.
